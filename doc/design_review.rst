@@ -1,0 +1,238 @@
+redgum_iotlb design review
+==========================
+
+The plan was reviewed against the requirements before any design work. Each
+fault that a reviewer could show with a concrete case is listed below with its
+severity, the fix now in the specification (or the reason for none), and the
+test or run that covers it. A second review of the plan added six cases
+(S1 to S6), and one more case was found while the interface was written
+(D1). Bench runs are named by their plusargs, and "protocol model" means the
+Murphi models of the invalidation protocol.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A miss of PASID P is outstanding when a PASID-wide invalidation of P
+       is accepted. The sweep and scan finish with a count of zero and the
+       completion leaves. The fill then answers with the old PA, and nothing
+       counts its descriptor.
+     - Serious
+     - A miss entry lives until its fill is written or dropped. Matching
+       miss entries are counted at acceptance and pass the count to the
+       descriptor. A fill's descriptor is allocated when the fill is taken.
+     - Protocol model, ``+test=invalidate`` (fill returned after the sweep)
+   * - R2
+     - Invalidation A waits for one slow descriptor. B, on the same page, is
+       accepted. A lookup allocated after B's scan passed its slot is charged
+       to A, which is no longer active, so it is not counted, and B completes
+       while the descriptor is in use.
+     - Serious
+     - Count at allocation whenever any matching invalidation is active,
+       against the oldest matching one still active or scanning.
+     - Protocol model, ``+test=invalidate``
+   * - R3
+     - A context with no 2 MB entries yet has a one-page range invalidated.
+       A miss on another 4 KB page of the same 2 MB region is not made
+       stale, and its 2 MB fill is answered and cached.
+     - Serious
+     - Miss entries are compared with the range widened to 2 MB regions,
+       whatever the context's LARGE flag.
+     - ``+test=invalidate``
+   * - R4
+     - One queue a port caps uniform traffic near 2.62 a cycle by
+       head-of-line blocking. Fills and the miss credit pull it below 2.5.
+     - Serious
+     - Each port offers its two oldest entries (one more pipeline stage,
+       latency 7). The miss table has 32 entries. The sustained figure is
+       stated at 2% misses and 100-cycle fills.
+     - Reference model (planned), ``+test=workload``
+       (``uniform_per_kcycle``)
+   * - R5
+     - Port 0 streams hits while its own miss is filled. The pipeline has
+       no stall and the response no ready, so the answer waits as long as
+       the stream lasts and blocks the fill port for the other ports.
+     - Serious
+     - The port leaves one issue cycle empty while an answer waits, which
+       bounds the wait. Each port has its own answer buffer.
+     - ``+test=errors``
+   * - R6
+     - Software moves a PASID from entry 1 to entry 2 while entry 1 stays
+       valid. Both match, the one-hot code reads context 3, and another
+       PASID's context is swept or hit.
+     - Serious
+     - A write that makes a PASID valid twice is refused, and so is
+       re-pointing a valid entry that is not clean. A fifth search port
+       serves these checks and the invalidation sequencer.
+     - ``+test=directory``
+   * - R7
+     - With each toggle reset only in its own domain, a core reset during a
+       directory load loses the load, and a core reset with nothing pending
+       replays the previous load after release.
+     - Serious
+     - Both ends of every handshake are reset by either reset, synchronized
+       in. Core-side registers answer ERROR while the core is in reset.
+     - ``+test=resets``
+   * - R8
+     - A read walk caches a read-only entry. A later write to that page
+       hits and gets a write fault that the host never decided, or a dirty
+       bit is never set.
+     - Serious
+     - The host grants write only on a write walk. A write hitting an entry
+       without write permission is a miss with ``host_miss_write`` set.
+     - ``+test=errors``
+   * - R9
+     - A 60 ps macro clock lead at SS shrinks to about 32 ps at FF, against
+       about 77 ps of macro input hold.
+     - Minor
+     - The macro branch keeps at least 45 ps at FF, and hold cells for the
+       rest are budgeted in the bank channels.
+     - Hold at FF in the first routed run (planned)
+   * - R10
+     - Valid and LRU flops with their decoders, and the drain flags, were
+       underestimated. The total is near 57,000 cells, above 50,000 even at
+       48 contexts.
+     - Minor
+     - The estimate is corrected. Trial synthesis sets CONTEXTS, and the
+       planned size is corrected with its reason if still off.
+     - Trial synthesis record (planned)
+   * - R11
+     - The power virus as first written cannot run, because a sweep holds
+       every tag macro and no lookup shares a bank cycle with it.
+     - Minor
+     - The virus alternates sweeps with 256 cycles of full traffic, and its
+       window covers the higher-power of a whole period and the traffic
+       phase.
+     - ``+test=virus``, power report (planned)
+   * - R12
+     - Smaller cases: a request on a slot still in flight, a retire of a
+       slot not in flight, fault fills, a request at the edge of a reset,
+       and a retire between a scan's read and its count update.
+     - Minor
+     - A fault that leaves the descriptor alone, an ignored and counted
+       retire, fault fills never cached, ready forced low by the reset, and
+       a scan update cancelled by the retire.
+     - ``+test=errors``, protocol model (retire during a scan)
+
+Considered and kept
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Reason
+   * - The locked cell ceiling stays at twice the required 50,000.
+     - Synthesis settings alone move the count by half. The size target is
+       the project's own count at trial synthesis.
+   * - Insertion delay and the SLVT share stay out of the locked limits.
+     - Sign-off's latency figure leaves out the macros' clock pins. The
+       project's own script measures both over every register and macro and
+       fails the sign-off build over the limit.
+   * - The PASID-wide sweep is bound at 264 cycles port to port.
+     - 256 cycles of bank access plus at most 8 cycles of entry and exit. A
+       sweep port to port in 256 cycles is not possible with one compare
+       stage after the read.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A fill is taken while no invalidation matches, and its miss entry
+       waits for the bank write behind another context's sweep. An
+       invalidation of its PASID then counts the live miss and the
+       descriptor, or the miss alone after the slot has retired. Its count
+       never reaches zero and every later completion blocks.
+     - Serious
+     - Once the fill is taken, only the descriptor is counted. The miss
+       entry is still made stale, to drop its bank write.
+     - ``+test=invalidate``, protocol model
+   * - S2
+     - Software disables entry 3 and clears VALID while slot 9 still uses
+       its translation. The invalidation then finds no entry and completes
+       at once, and a new PASID loaded into entry 3 hits the old entries.
+     - Serious
+     - Clearing VALID in an entry that is not CLEAN is refused with ERROR.
+     - ``+test=directory``
+   * - S3
+     - A sweep ends while one old descriptor delays completion. A new fill
+       is cached under the context, software disables it, the old
+       descriptor retires and the entry is marked clean with the fill
+       still cached. A re-pointed PASID hits it. A lookup queued at the
+       disable does the same.
+     - Serious
+     - CLEAN is set only if the entry was disabled from acceptance to
+       completion. A queued lookup checks ENABLE again when it issues and
+       is answered with a fault.
+     - ``+test=directory``
+   * - S4
+     - Invalidation A has scanned and waits for D0. B's scan reads D1,
+       which matches both and is charged to A. D0 retires and A completes
+       before D1's count lands, so B completes while D1 is in use.
+     - Serious
+     - A descriptor is counted against the oldest matching invalidation
+       that is still active or scanning. Such an invalidation cannot
+       complete before the update, because its scan ends after its last
+       update.
+     - ``+test=invalidate``, protocol model
+   * - S5
+     - A port hits every cycle, so its descriptor macro is written every
+       cycle. A fill for that port needs the same write port at once, or a
+       scan can miss it, or continuous hits block the fill.
+     - Serious
+     - A pending-descriptor register a port, loaded when the fill is taken,
+       compared by scans and invalidations and written in the port's
+       reserved empty cycle. No second fill for the port is taken before
+       then.
+     - ``+test=invalidate``
+   * - S6
+     - A counted miss gets a fault fill. Whether the fault allocates a
+       descriptor, or is retired, every choice left open either hangs the
+       count or frees a translation still in use.
+     - Serious
+     - A fault answer allocates no descriptor and is never retired. A
+       counted miss releases its count when its fault fill is taken.
+     - ``+test=invalidate``, protocol model
+
+Found while writing the interface
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A lookup of context 3 issues, then software disables entry 3 and a
+       PASID-wide invalidation is accepted before the lookup reaches its
+       compare. The lookup misses after acceptance, so its miss is not
+       stale, and the fill is written behind the sweep. The invalidation
+       completes with the entry disabled throughout, so it is marked clean
+       while it holds that entry.
+     - Serious
+     - A miss allocated while a matching invalidation is active is stale,
+       so its fill answers but is never cached.
+     - ``+test=directory`` (case planned), protocol model (planned)
