@@ -1,0 +1,26 @@
+// 128x64 two-port register file wrapper
+
+module iotlb_sram_128x64_2p (
+    input  wire        clk,
+    input  wire        read_enable,
+    input  wire [6:0]  read_address,
+    output wire [63:0] read_data,
+    input  wire        write_enable,
+    input  wire [6:0]  write_address,
+    input  wire [63:0] write_data,
+    input  wire [63:0] write_mask
+);
+
+    fakeregfile_128x64 macro (
+        .rclk      (clk),
+        .ren_in    (read_enable),
+        .raddr_in  (read_address),
+        .rdata_out (read_data),
+        .wclk      (clk),
+        .wen_in    (write_enable),
+        .waddr_in  (write_address),
+        .wdata_in  (write_data),
+        .wmask_in  (write_mask)
+    );
+
+endmodule
