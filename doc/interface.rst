@@ -819,7 +819,7 @@ DIR[i] fields:
      - 0
      - The context can hold 2 MB entries
 
-CONTEXTS is 64 in this build. The context ID of entry i is i.
+CONTEXTS is 48 in this build. The context ID of entry i is i.
 
 Directory rules
 ~~~~~~~~~~~~~~~

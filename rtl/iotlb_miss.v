@@ -53,8 +53,12 @@ module iotlb_miss #(
 
     // invalidation state
     input  wire         inv_busy,
+    input  wire [2:0]   inv_head,
     input  wire [7:0]   inv_active,
+    input  wire [7:0]   inv_wide,
     input  wire [55:0]  inv_context,
+    input  wire [287:0] inv_first,
+    input  wire [287:0] inv_last,
     input  wire         inv_accept_valid,
     input  wire [2:0]   inv_accept_index,
     input  wire         inv_accept_wide,
@@ -68,6 +72,9 @@ module iotlb_miss #(
     output wire [5:0]   stale_count,
     output wire         fill_release_valid,
     output wire [2:0]   fill_release_index,
+    output wire [3:0]   born_count_valid,
+    output wire [11:0]  born_count_index,
+    output wire [7:0]   born_charge,
 
     // host miss and fill ports
     output wire         host_miss_valid,
@@ -135,6 +142,18 @@ module iotlb_miss #(
     reg [31:0]  entry_counted;
     reg [95:0]  entry_index;
     wire [32*PAYLOAD-1:0] entry_payload;
+
+    // New misses, compared a cycle after their allocation
+    reg  [3:0]   born_valid;
+    reg  [19:0]  born_tag;
+    reg  [27:0]  born_context;
+    reg  [107:0] born_region;
+    reg  [7:0]   active_then;
+    reg  [7:0]   born_charge_q;
+    wire [3:0]   born_hit;
+    wire [11:0]  born_oldest;
+    reg  [3:0]   born_count_valid_q;
+    reg  [11:0]  born_count_index_q;
 
     // Invalidation stages
     reg         apply_valid;
@@ -212,25 +231,12 @@ module iotlb_miss #(
     wire [PAYLOAD-1:0] bundle2 = {alloc_write[2], alloc_offset[35:24], alloc_vpn[107:72], alloc_pasid[59:40], alloc_context[20:14], alloc_slot[20:14], alloc_port[5:4]};
     wire [PAYLOAD-1:0] bundle3 = {alloc_write[3], alloc_offset[47:36], alloc_vpn[143:108], alloc_pasid[79:60], alloc_context[27:21], alloc_slot[27:21], alloc_port[7:6]};
 
-    // A miss allocated while an invalidation of its context is active is stale from the start.
-    wire [3:0] born_stale;
-    generate
-        for (e = 0; e < 4; e = e + 1) begin : allocation
-            wire [7:0] same_context;
-            for (q = 0; q < 8; q = q + 1) begin : invalidation
-                assign same_context[q] = inv_active[q] & (inv_context[7*q +: 7] == alloc_context[7*e +: 7]);
-            end
-            assign born_stale[e] = |same_context;
-        end
-    endgenerate
-
     // Give each group of eight entries at most one allocation a cycle. Rank 0 goes to the
     // group with the most free entries and the higher ranks to the groups after it, so a
     // single write bus feeds each group.
     reg  [1:0]  lead_group;
     wire [31:0] free = ~entry_valid;
     wire [31:0] allocate;
-    wire [31:0] allocate_stale;
     wire [3:0]  group_take;
     wire [19:0] group_tag;
     wire [32*PAYLOAD-1:0] group_payload;
@@ -242,7 +248,6 @@ module iotlb_miss #(
             wire [7:0] group_free = free[8*g +: 8];
             wire [7:0] pick = group_free & ~(spread_up(group_free) << 1);
             wire [PAYLOAD-1:0] bus;
-            wire bus_stale;
 
             // Select the bank whose allocation has this group's rank
             assign from_bank[0] = alloc_valid[0] & (rank0 == rank);
@@ -251,17 +256,81 @@ module iotlb_miss #(
             assign from_bank[3] = alloc_valid[3] & (rank3 == rank);
             assign group_take[g] = |from_bank;
             assign bus = ({PAYLOAD{from_bank[0]}} & bundle0) | ({PAYLOAD{from_bank[1]}} & bundle1) | ({PAYLOAD{from_bank[2]}} & bundle2) | ({PAYLOAD{from_bank[3]}} & bundle3);
-            assign bus_stale = |(from_bank & born_stale);
 
             // Write the lowest free entry of the group
             assign allocate[8*g +: 8] = {8{group_take[g]}} & pick;
-            assign allocate_stale[8*g +: 8] = {8{group_take[g] & bus_stale}} & pick;
             assign group_tag[5*g +: 5] = {g[1:0], encode8(pick)};
             for (q = 0; q < 8; q = q + 1) begin : entry_bus
                 assign group_payload[PAYLOAD*(8*g+q) +: PAYLOAD] = bus;
             end
+
+            // Keep the new miss for the comparison in the next cycle
+            always @(posedge clk) begin
+                if (reset) begin
+                    born_valid[g] <= 1'b0;
+                end else begin
+                    born_valid[g] <= group_take[g];
+                end
+            end
+
+            always @(posedge clk) begin
+                born_tag[5*g +: 5] <= group_tag[5*g +: 5];
+                born_context[7*g +: 7] <= bus[15:9];
+                born_region[27*g +: 27] <= bus[71:45];
+            end
         end
     endgenerate
+
+    // Compare each new miss with the invalidations that were active at its allocation, by
+    // 2 MB region, as the acceptance does. It is stale if any matches, and counted against
+    // the oldest of them.
+    always @(posedge clk) begin
+        if (reset) begin
+            active_then <= 8'd0;
+            born_charge_q <= 8'd0;
+        end else begin
+            active_then <= inv_active;
+            born_charge_q <= {8{|alloc_valid}} & inv_active;
+        end
+    end
+
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : born
+            wire [7:0] match;
+            for (q = 0; q < 8; q = q + 1) begin : invalidation
+                wire [6:0]  context_id = inv_context[7*q +: 7];
+                wire [24:0] first_group = inv_first[36*q + 11 +: 25];
+                wire [24:0] last_group = inv_last[36*q + 11 +: 25];
+                wire [1:0]  first_low = inv_first[36*q + 9 +: 2];
+                wire [1:0]  last_low = inv_last[36*q + 9 +: 2];
+                wire [24:0] miss_group = born_region[27*g + 2 +: 25];
+                wire [1:0]  miss_low = born_region[27*g +: 2];
+                wire at_first = miss_group == first_group;
+                wire at_last = miss_group == last_group;
+                wire in_range = (at_first | at_last) & (~at_first | (miss_low >= first_low)) & (~at_last | (miss_low <= last_low));
+                assign match[q] = born_valid[g] & active_then[q] & (context_id == born_context[7*g +: 7]) & (inv_wide[q] | in_range);
+            end
+
+            // Pick the oldest, counting from the head of the queue
+            wire [15:0] match_twice = {match, match};
+            wire [7:0]  match_from_head = match_twice[{1'b0, inv_head} +: 8];
+            reg  [2:0]  offset;
+            always @(*) begin : pick
+                integer i;
+                offset = 3'd0;
+                for (i = 7; i >= 0; i = i - 1) begin
+                    if (match_from_head[i]) begin
+                        offset = i[2:0];
+                    end
+                end
+            end
+
+            assign born_hit[g] = |match;
+            assign born_oldest[3*g +: 3] = inv_head + offset;
+        end
+    endgenerate
+
+    wire [31:0] born_set = ({32{born_hit[0]}} & (32'd1 << born_tag[4:0])) | ({32{born_hit[1]}} & (32'd1 << born_tag[9:5])) | ({32{born_hit[2]}} & (32'd1 << born_tag[14:10])) | ({32{born_hit[3]}} & (32'd1 << born_tag[19:15]));
 
     // Store entry payloads on gated clocks
     generate
@@ -404,8 +473,8 @@ module iotlb_miss #(
             entry_valid <= (entry_valid | allocate) & ~release_at_move & ~release_at_command;
             entry_sent <= (entry_sent & ~allocate) | sent_now;
             entry_filled <= (entry_filled & ~allocate) | filled_at_move;
-            entry_stale <= (entry_stale & ~allocate) | allocate_stale | ({32{apply_valid}} & apply_match & entry_valid);
-            entry_counted <= (entry_counted & ~allocate & ~moving) | (apply_count & ~moving);
+            entry_stale <= (entry_stale & ~allocate) | born_set | ({32{apply_valid}} & apply_match & entry_valid);
+            entry_counted <= (entry_counted & ~allocate & ~moving) | (apply_count & ~moving) | born_set;
         end
     end
 
@@ -415,6 +484,8 @@ module iotlb_miss #(
             always @(posedge clk) begin
                 if (apply_count[e] & ~moving[e]) begin
                     entry_index[3*e +: 3] <= apply_index;
+                end else if (born_set[e]) begin
+                    entry_index[3*e +: 3] <= born_oldest[3*(e/8) +: 3];
                 end
             end
         end
@@ -656,6 +727,7 @@ module iotlb_miss #(
         if (reset) begin
             stale_count_valid_q <= 1'b0;
             fill_release_valid_q <= 1'b0;
+            born_count_valid_q <= 4'd0;
             large_valid_q <= 1'b0;
             count_miss_q <= 1'b0;
             count_fill_q <= 1'b0;
@@ -663,6 +735,7 @@ module iotlb_miss #(
         end else begin
             stale_count_valid_q <= |apply_count;
             fill_release_valid_q <= fill_move & fill_in_fault & fill_counted;
+            born_count_valid_q <= born_hit;
             large_valid_q <= fill_move & ~fill_in_fault & fill_in_size;
             count_miss_q <= miss_transfer;
             count_fill_q <= fill_in_fresh & fill_outstanding;
@@ -674,6 +747,7 @@ module iotlb_miss #(
         stale_count_index_q <= apply_index;
         stale_count_q <= popcount32(apply_count);
         fill_release_index_q <= fill_index;
+        born_count_index_q <= born_oldest;
         large_context_q <= fill_entry_context;
     end
 
@@ -704,6 +778,9 @@ module iotlb_miss #(
     assign stale_count = stale_count_q;
     assign fill_release_valid = fill_release_valid_q;
     assign fill_release_index = fill_release_index_q;
+    assign born_count_valid = born_count_valid_q;
+    assign born_count_index = born_count_index_q;
+    assign born_charge = born_charge_q;
 
     // Force the handshake outputs low in reset
     assign host_miss_valid = miss_out_valid & ~reset;

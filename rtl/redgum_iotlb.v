@@ -1,7 +1,7 @@
 // redgum_iotlb top level
 
 module redgum_iotlb #(
-    parameter CONTEXTS = 64
+    parameter CONTEXTS = 48
 ) (
     // core clock and reset
     input  wire         clk_core,
@@ -495,6 +495,9 @@ module redgum_iotlb #(
     wire         scan_wide;
     wire [5:0]   stale_count;
     wire [2:0]   stale_count_index;
+    wire [3:0]   born_count_valid;
+    wire [11:0]  born_count_index;
+    wire [7:0]   born_charge;
     wire         stale_count_valid;
 
     generate
@@ -621,13 +624,20 @@ module redgum_iotlb #(
         .pending_free       (pending_free),
         .inv_busy           (inv_busy),
         .inv_active         (inv_active),
+        .inv_head           (inv_head),
+        .inv_wide           (inv_wide),
         .inv_context        (inv_context),
+        .inv_first          (inv_first),
+        .inv_last           (inv_last),
         .inv_accept_valid   (inv_accept_valid),
         .inv_accept_index   (inv_accept_index),
         .inv_accept_wide    (inv_accept_wide),
         .inv_accept_context (inv_accept_context),
         .inv_accept_first   (inv_accept_first),
         .inv_accept_last    (inv_accept_last),
+        .born_count_valid   (born_count_valid),
+        .born_count_index   (born_count_index),
+        .born_charge        (born_charge),
         .stale_count_valid  (stale_count_valid),
         .stale_count_index  (stale_count_index),
         .stale_count        (stale_count),
@@ -706,6 +716,9 @@ module redgum_iotlb #(
         .retire_count_valid (retire_count_valid),
         .retire_count_index (retire_count_index),
         .charge_pending     (charge_pending),
+        .born_count_valid   (born_count_valid),
+        .born_count_index   (born_count_index),
+        .born_charge        (born_charge),
         .stale_count_valid  (stale_count_valid),
         .stale_count_index  (stale_count_index),
         .stale_count        (stale_count),
