@@ -234,5 +234,8 @@ Found while writing the interface
        while it holds that entry.
      - Serious
      - A miss allocated while a matching invalidation is active is stale,
-       so its fill answers but is never cached.
+       so its fill answers but is never cached, and it is counted against
+       that invalidation, so the completion waits for its descriptor's
+       retire. The protocol model found that leaving it uncounted lets the
+       context be marked clean with the descriptor open.
      - ``+test=directory`` (case planned), protocol model (planned)

@@ -631,9 +631,10 @@ scanning until its scan's last count update.
   marked stale and counted, unless an older invalidation already counts it.
   Misses are compared with the range widened to 2 MB regions, whatever LARGE
   says, because a miss's page size is known only at its fill.
-* A miss allocated while a matching invalidation is active is marked stale.
-  It is not counted itself, and its fill's descriptor follows the descriptor
-  rule.
+* A miss allocated while a matching invalidation is active is marked stale
+  and counted against the oldest such invalidation, like a miss that was
+  outstanding at acceptance. Its count passes to the descriptor that its fill
+  allocates.
 * A miss whose fill has already been taken is marked stale, which drops its
   bank write, but is not counted. Its descriptor is counted instead.
 * A counted miss passes its count to the descriptor that its fill allocates.
@@ -956,7 +957,7 @@ Where requests meet
        At the ports, a miss that transfers after the acceptance edge may or
        may not be stale.
    * - A miss allocated while a matching invalidation is active
-     - The miss is stale and its fill is never cached. Without this, a
+     - The miss is stale and counted, and its fill is never cached. Without this, a
        lookup issued just before a disable could miss after the
        acceptance and cache its fill behind the sweep, and the context would
        be marked clean while it holds an entry.

@@ -299,7 +299,9 @@ can be charged to it.
   already counts it. The comparison uses the range widened to 2 MB regions,
   because a miss's page size is known only at its fill.
 * A miss entry allocated while a matching invalidation is active becomes
-  stale but is not counted.
+  stale and is counted against the oldest such invalidation. The protocol
+  model shows why: uncounted, its descriptor can stay open after the
+  invalidation completes and the context is marked clean.
 * A miss entry whose fill has been taken becomes stale, which drops its bank
   write, but is not counted, because its descriptor already exists and is
   counted instead.

@@ -161,20 +161,16 @@ module iotlb_inv_seq #(
         end
     end
 
-    wire in_clock;
-    iotlb_clock_gate in_gate (
-        .clk         (clk),
-        .enable      (in_transfer),
-        .test_enable (scan_en),
-        .gated_clock (in_clock)
-    );
-
-    always @(posedge in_clock) begin
-        in_range <= host_inv_range;
-        in_pasid <= host_inv_pasid;
-        in_vpn <= host_inv_vpn;
-        in_pages <= host_inv_pages;
-        in_id <= host_inv_id;
+    // Capture the port with a plain enable, like its valid flag, so that a testbench that
+    // moves the port right at the clock edge sees both taken at the same edge
+    always @(posedge clk) begin
+        if (in_transfer) begin
+            in_range <= host_inv_range;
+            in_pasid <= host_inv_pasid;
+            in_vpn <= host_inv_vpn;
+            in_pages <= host_inv_pages;
+            in_id <= host_inv_id;
+        end
     end
 
     // Work out both forms of the range while the directory is searched
@@ -364,32 +360,46 @@ module iotlb_inv_seq #(
 
     // Sort the count events by entry as they arrive, and register the sums, because the
     // events come from far across the block
+    function [3:0] ones12;
+        input [11:0] x;
+        reg [1:0] pair0;
+        reg [1:0] pair1;
+        reg [1:0] pair2;
+        reg [1:0] pair3;
+        reg [1:0] pair4;
+        reg [1:0] pair5;
+        begin
+            pair0 = {1'b0, x[0]} + {1'b0, x[1]};
+            pair1 = {1'b0, x[2]} + {1'b0, x[3]};
+            pair2 = {1'b0, x[4]} + {1'b0, x[5]};
+            pair3 = {1'b0, x[6]} + {1'b0, x[7]};
+            pair4 = {1'b0, x[8]} + {1'b0, x[9]};
+            pair5 = {1'b0, x[10]} + {1'b0, x[11]};
+            ones12 = ({2'd0, pair0} + {2'd0, pair1}) + ({2'd0, pair2} + {2'd0, pair3}) + ({2'd0, pair4} + {2'd0, pair5});
+        end
+    endfunction
+
     reg [47:0] up_arriving;
     reg [23:0] down_arriving;
     reg [7:0]  arriving;
     always @(*) begin : sorting
         integer q;
         integer p;
-        reg [5:0] up;
-        reg [2:0] down;
+        reg [11:0] up_events;
+        reg [4:0]  down_events;
+        reg        stale_here;
         for (q = 0; q < 8; q = q + 1) begin
-            up = 6'd0;
-            down = 3'd0;
-            if (stale_count_valid & (stale_count_index == q[2:0])) begin
-                up = stale_count;
-            end
-            if (fill_release_valid & (fill_release_index == q[2:0])) begin
-                down = 3'd1;
-            end
+            stale_here = stale_count_valid & (stale_count_index == q[2:0]);
+            down_events[4] = fill_release_valid & (fill_release_index == q[2:0]);
             for (p = 0; p < 4; p = p + 1) begin
-                up = up + {5'd0, alloc_count_valid[p] & (alloc_count_index[3*p +: 3] == q[2:0])};
-                up = up + {5'd0, scan_count_valid[p] & (scan_count_index[3*p +: 3] == q[2:0])};
-                up = up + {5'd0, born_count_valid[p] & (born_count_index[3*p +: 3] == q[2:0])};
-                down = down + {2'd0, retire_count_valid[p] & (retire_count_index[3*p +: 3] == q[2:0])};
+                up_events[3*p] = alloc_count_valid[p] & (alloc_count_index[3*p +: 3] == q[2:0]);
+                up_events[3*p + 1] = scan_count_valid[p] & (scan_count_index[3*p +: 3] == q[2:0]);
+                up_events[3*p + 2] = born_count_valid[p] & (born_count_index[3*p +: 3] == q[2:0]);
+                down_events[p] = retire_count_valid[p] & (retire_count_index[3*p +: 3] == q[2:0]);
             end
-            up_arriving[6*q +: 6] = up;
-            down_arriving[3*q +: 3] = down;
-            arriving[q] = (up != 6'd0) | (down != 3'd0);
+            up_arriving[6*q +: 6] = ({6{stale_here}} & stale_count) + {2'd0, ones12(up_events)};
+            down_arriving[3*q +: 3] = {2'd0, down_events[0]} + {2'd0, down_events[1]} + {2'd0, down_events[2]} + {2'd0, down_events[3]} + {2'd0, down_events[4]};
+            arriving[q] = stale_here | (|up_events) | (|down_events);
         end
     end
 

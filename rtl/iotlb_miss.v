@@ -151,6 +151,8 @@ module iotlb_miss #(
     reg  [7:0]   active_then;
     reg  [7:0]   born_charge_q;
     wire [3:0]   born_hit;
+    wire [19:0]  born_tag_q;
+    wire [31:0]  born_pending;
     wire [11:0]  born_oldest;
     reg  [3:0]   born_count_valid_q;
     reg  [11:0]  born_count_index_q;
@@ -283,7 +285,7 @@ module iotlb_miss #(
 
     // Compare each new miss with the invalidations that were active at its allocation, by
     // 2 MB region, as the acceptance does. It is stale if any matches, and counted against
-    // the oldest of them.
+    // the oldest of them two cycles after its allocation.
     always @(posedge clk) begin
         if (reset) begin
             active_then <= 8'd0;
@@ -297,6 +299,7 @@ module iotlb_miss #(
     generate
         for (g = 0; g < 4; g = g + 1) begin : born
             wire [7:0] match;
+            reg  [7:0] match_q;
             for (q = 0; q < 8; q = q + 1) begin : invalidation
                 wire [6:0]  context_id = inv_context[7*q +: 7];
                 wire [24:0] first_group = inv_first[36*q + 11 +: 25];
@@ -311,8 +314,23 @@ module iotlb_miss #(
                 assign match[q] = born_valid[g] & active_then[q] & (context_id == born_context[7*g +: 7]) & (inv_wide[q] | in_range);
             end
 
-            // Pick the oldest, counting from the head of the queue
-            wire [15:0] match_twice = {match, match};
+            // Register the matches, then pick the oldest, counting from the head of the queue
+            always @(posedge clk) begin
+                if (reset) begin
+                    match_q <= 8'd0;
+                end else begin
+                    match_q <= match;
+                end
+            end
+
+            reg [4:0] tag_q;
+            always @(posedge clk) begin
+                tag_q <= born_tag[5*g +: 5];
+            end
+
+            assign born_tag_q[5*g +: 5] = tag_q;
+
+            wire [15:0] match_twice = {match_q, match_q};
             wire [7:0]  match_from_head = match_twice[{1'b0, inv_head} +: 8];
             reg  [2:0]  offset;
             always @(*) begin : pick
@@ -325,12 +343,13 @@ module iotlb_miss #(
                 end
             end
 
-            assign born_hit[g] = |match;
+            assign born_hit[g] = |match_q;
+            assign born_pending[8*g +: 8] = match_q;
             assign born_oldest[3*g +: 3] = inv_head + offset;
         end
     endgenerate
 
-    wire [31:0] born_set = ({32{born_hit[0]}} & (32'd1 << born_tag[4:0])) | ({32{born_hit[1]}} & (32'd1 << born_tag[9:5])) | ({32{born_hit[2]}} & (32'd1 << born_tag[14:10])) | ({32{born_hit[3]}} & (32'd1 << born_tag[19:15]));
+    wire [31:0] born_set = ({32{born_hit[0]}} & (32'd1 << born_tag_q[4:0])) | ({32{born_hit[1]}} & (32'd1 << born_tag_q[9:5])) | ({32{born_hit[2]}} & (32'd1 << born_tag_q[14:10])) | ({32{born_hit[3]}} & (32'd1 << born_tag_q[19:15]));
 
     // Store entry payloads on gated clocks
     generate
@@ -448,7 +467,7 @@ module iotlb_miss #(
 
     // Count the unfilled entries that the applied invalidation covers. An entry whose fill
     // moves in this cycle is counted too, and the move hands the count on or releases it.
-    wire [31:0] apply_count = {32{apply_valid}} & apply_match & entry_valid & ~entry_filled & ~entry_counted;
+    wire [31:0] apply_count = {32{apply_valid}} & apply_match & entry_valid & ~entry_filled & ~entry_counted & ~born_set;
     wire [31:0] moving = {32{fill_move}} & fill_tag_onehot;
 
     // Miss port
@@ -518,21 +537,17 @@ module iotlb_miss #(
         end
     end
 
-    wire fill_in_clock;
-    iotlb_clock_gate fill_in_gate (
-        .clk         (clk),
-        .enable      (fill_in_transfer),
-        .test_enable (scan_en),
-        .gated_clock (fill_in_clock)
-    );
-
-    always @(posedge fill_in_clock) begin
-        fill_in_tag <= host_fill_data[4:0];
-        fill_in_fault <= host_fill_data[8] | (host_fill_data[11:10] == 2'b00);
-        fill_in_size <= host_fill_data[9];
-        fill_in_perm <= host_fill_data[11:10];
-        fill_in_attr <= host_fill_data[15:12];
-        fill_in_ppn <= host_fill_data[55:16];
+    // Capture the fill word with a plain enable, like its valid flag, so that a testbench
+    // that moves the port right at the clock edge sees both taken at the same edge
+    always @(posedge clk) begin
+        if (fill_in_transfer) begin
+            fill_in_tag <= host_fill_data[4:0];
+            fill_in_fault <= host_fill_data[8] | (host_fill_data[11:10] == 2'b00);
+            fill_in_size <= host_fill_data[9];
+            fill_in_perm <= host_fill_data[11:10];
+            fill_in_attr <= host_fill_data[15:12];
+            fill_in_ppn <= host_fill_data[55:16];
+        end
     end
 
     // Load the fill command
@@ -780,7 +795,7 @@ module iotlb_miss #(
     assign fill_release_index = fill_release_index_q;
     assign born_count_valid = born_count_valid_q;
     assign born_count_index = born_count_index_q;
-    assign born_charge = born_charge_q;
+    assign born_charge = born_charge_q | born_pending[7:0] | born_pending[15:8] | born_pending[23:16] | born_pending[31:24];
 
     // Force the handshake outputs low in reset
     assign host_miss_valid = miss_out_valid & ~reset;
