@@ -1,0 +1,1822 @@
+// redgum_iotlb bench runs
+
+  // PASIDs and their directory entries
+  localparam bit [19:0] PASID_A = 20'h1_2345;
+  localparam bit [19:0] PASID_B = 20'hB_0B0B;
+  localparam bit [19:0] PASID_C = 20'h0_00C3;
+  localparam bit [19:0] PASID_D = 20'hF_EDCB;
+  localparam bit [19:0] PASID_NONE = 20'hD_EAD0;
+  localparam bit [19:0] PASID_V1 = 20'h5_5555;
+  localparam bit [19:0] PASID_V2 = 20'hA_AAAA;
+  localparam bit [19:0] PASID_SWEEP = 20'h0_F0F0;
+  localparam int ENTRY_A = 3;
+  localparam int ENTRY_B = 17;
+  localparam int ENTRY_C = 40;
+  localparam int ENTRY_D = 47;
+
+  // traffic state
+  bit [19:0] traffic_pasid[PORTS];
+  bit [47:0] warm_va[PORTS][$];
+  bit [47:0] cold_va[PORTS][$];
+  bit [47:0] stream_va[$];
+  bit [19:0] stream_pasid;
+  expect_t stream_kind = EXPECT_HIT;
+  longint uniform_cold_requests = 0;
+  longint uniform_requests = 0;
+  int virus_step[PORTS];
+  bit [47:0] virus_va[PORTS][2];
+  bit [19:0] random_pasids[$];
+  bit [47:0] random_pages[$];
+  int random_rate = 60;
+  int random_write_percent = 30;
+
+  // Count edges between two events as the plan does: edge 0 is the handshake, and a register
+  // loaded at edge N is seen by the bench at edge N + 1.
+  function automatic int edges_between(longint from, longint upto);
+    return int'(upto - from) - 1;
+  endfunction
+
+  function automatic bit [11:0] any_offset();
+    return 12'(rng.next());
+  endfunction
+
+  function automatic dma_request_t new_request(bit [19:0] pasid, bit [47:0] va, bit write, expect_t kind);
+    dma_request_t request;
+    request.id = next_request_id++;
+    request.pasid = pasid;
+    request.va = va;
+    request.write = write;
+    request.slot = -1;
+    request.kind = kind;
+    request.exact_latency = -1;
+    request.hold = HOLD_RANDOM;
+    request.retire_with = 1'b0;
+    hold_of[request.id] = HOLD_RANDOM;
+    model.log[request.id] = '{-1, -1, pasid, va, write, 1'b0, 1'b0, 0, 0, 1'b0, 2'b00, '0, -1, -1};
+    return request;
+  endfunction
+
+  function automatic bit generate_request(int port, output dma_request_t request);
+    bit [47:0] va;
+    int bank;
+    int phase;
+    int pair;
+    case (traffic[port])
+      TRAFFIC_DISTINCT: begin
+        bank = int'((cycle + longint'(port)) % 4);
+        va = warm_va[bank][rng.below(warm_va[bank].size())];
+        va[11:0] = any_offset();
+        request = new_request(traffic_pasid[port], va, 1'b0, EXPECT_HIT);
+        return 1;
+      end
+      TRAFFIC_UNIFORM: begin
+        bank = rng.below(4);
+        uniform_requests++;
+        if (uniform_requests % 50 == 0 && cold_va[bank].size() > 0) begin
+          uniform_cold_requests++;
+          va = cold_va[bank].pop_front();
+          va[11:0] = any_offset();
+          request = new_request(traffic_pasid[port], va, rng.percent(20), EXPECT_MISS);
+        end else begin
+          va = warm_va[bank][rng.below(warm_va[bank].size())];
+          va[11:0] = any_offset();
+          request = new_request(traffic_pasid[port], va, 1'b0, EXPECT_HIT);
+        end
+        return 1;
+      end
+      TRAFFIC_VIRUS: begin
+        phase = virus_step[port] % 2;
+        pair = (virus_step[port] / 2) % 64;
+        virus_step[port]++;
+        request = new_request(phase == 0 ? PASID_V1 : PASID_V2, virus_va[port][phase], phase == 1, EXPECT_HIT);
+        request.slot = phase == 0 ? pair : 127 - pair;
+        if (!model.slot_idle(port, request.slot) || slot_claimed[port][request.slot])
+          request.slot = -1;
+        hold_of[request.id] = 0;
+        return 1;
+      end
+      TRAFFIC_STREAM: begin
+        va = stream_va[rng.below(stream_va.size())];
+        va[11:0] = any_offset();
+        request = new_request(stream_pasid, va, 1'b0, stream_kind);
+        return 1;
+      end
+      TRAFFIC_RANDOM: begin
+        if (!rng.percent(random_rate))
+          return 0;
+        va = random_pages[rng.below(random_pages.size())];
+        va[11:0] = any_offset();
+        request = new_request(random_pasids[rng.below(random_pasids.size())], va,
+                              rng.percent(random_write_percent), EXPECT_ANY);
+        return 1;
+      end
+      default:
+        return 0;
+    endcase
+  endfunction
+
+  function automatic longint translations();
+    return translation_count[0] + translation_count[1] + translation_count[2] + translation_count[3];
+  endfunction
+
+  // Start a run: both resets at the minimum length, then the slave is given time to leave reset.
+  task automatic start_run();
+    reset_both();
+    wait_hclk(8);
+    wait_core(8);
+  endtask
+
+  // Miss on each page once so that it is cached, then retire.
+  task automatic warm_pages(bit [19:0] pasid, bit [47:0] pages[$], bit write = 1'b0);
+    int ids[$];
+    int port;
+    foreach (pages[i]) begin
+      port = i % PORTS;
+      ids.push_back(submit(port, pasid, pages[i], write, EXPECT_MISS, -1, 1));
+    end
+    foreach (ids[i])
+      wait_answer(ids[i], 6000);
+  endtask
+
+  task automatic check_not_completed(int handle, string why);
+    if (completed(handle))
+      fail($sformatf("invalidation %0d completed early: %s", handle, why));
+  endtask
+
+  // smoke: registers, one miss and one hit on every port, hit latency
+
+  task automatic test_smoke();
+    bit [47:0] va[PORTS];
+    int ids[PORTS];
+    int bank_of_port[PORTS];
+    int latency;
+    int worst;
+    start_run();
+
+    note("register map after reset");
+    reg_check(REG_ID, ID_VALUE);
+    reg_check(REG_STATUS, 32'h0);
+    reg_check(REG_CONTROL, 32'h1);
+    dir_check(0);
+    dir_check(ENTRY_A);
+    dir_check(CONTEXTS - 1);
+    load_pasid(ENTRY_A, PASID_A);
+    dir_check(ENTRY_A);
+
+    note("four misses three cycles apart, sent in the order they were allocated");
+    fill_latency = 12;
+    bank_of_port = '{2, 0, 3, 1};
+    for (int p = 0; p < PORTS; p++)
+      va[p] = make_va(26'h0A5_1234 + 26'(p), bank_of_port[p], 16 * p + 5, 12'h123 + 12'(p));
+    for (int p = 0; p < PORTS; p++)
+      miss_order.push_back('{PASID_A, va[p][47:12]});
+    for (int p = 0; p < PORTS; p++) begin
+      ids[p] = submit(p, PASID_A, va[p], 1'b0, EXPECT_MISS, -1, HOLD_MANUAL);
+      wait_core(3);
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_answer(ids[p]);
+    if (miss_order.size() != 0)
+      fail($sformatf("%0d expected misses never sent", miss_order.size()));
+    miss_order.delete();
+    wait_core(HIT_AFTER_FILL + 4);
+
+    note("one hit at a time on each port");
+    worst = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      ids[p] = submit(p, PASID_A, va[p] ^ 48'hFFF, 1'b0, EXPECT_HIT, -1, HOLD_MANUAL, HIT_LATENCY);
+      wait_answer(ids[p]);
+      latency = model.log[ids[p]].latency;
+      note($sformatf("port %0d hit in %0d cycles", p, latency));
+      if (latency > worst)
+        worst = latency;
+      wait_core(12);
+    end
+
+    note("directory fault in the same time as a hit");
+    ids[0] = submit(2, PASID_NONE, va[2], 1'b0, EXPECT_FAULT, -1, HOLD_MANUAL, HIT_LATENCY);
+    wait_answer(ids[0]);
+    wait_core(12);
+
+    note("four hits in one cycle on four banks");
+    for (int p = 0; p < PORTS; p++)
+      ids[p] = submit(p, PASID_A, va[p] ^ 48'h5A5, 1'b0, EXPECT_HIT, -1, HOLD_MANUAL, HIT_LATENCY);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_answer(ids[p]);
+      if (model.log[ids[p]].latency > worst)
+        worst = model.log[ids[p]].latency;
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+
+    drain();
+    wait_core(20);
+    note("counters");
+    counters_check();
+    if (model.counts[CNT_HITS] != 8 || model.counts[CNT_MISSES] != 4 || model.counts[CNT_FILLS] != 4
+        || model.counts[CNT_FAULTS] != 1)
+      fail("bench counted other than 8 hits, 4 misses, 4 fills and 1 fault");
+  endtask
+
+  // distinct: every port on its own bank every cycle, all hits
+
+  task automatic test_distinct();
+    bit [47:0] pages[$];
+    longint count_start;
+    longint count_end;
+    longint window;
+    start_run();
+    load_pasid(ENTRY_A, PASID_A);
+
+    note("warming 32 pages, 8 a bank");
+    fill_latency = 4;
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < 8; i++) begin
+        warm_va[b].push_back(make_va(26'h1D1_5000 + 26'(i * 7 + b), b, 32 * i + 3 * b, 12'h000));
+        pages.push_back(warm_va[b][$]);
+      end
+    warm_pages(PASID_A, pages);
+    wait_core(HIT_AFTER_FILL + 4);
+
+    note("streaming");
+    hold_min = 1;
+    hold_max = 12;
+    for (int p = 0; p < PORTS; p++) begin
+      traffic_pasid[p] = PASID_A;
+      traffic[p] = TRAFFIC_DISTINCT;
+    end
+    wait_core(100);
+    window = 1000;
+    count_start = translations();
+    wait_core(int'(window));
+    count_end = translations();
+    note($sformatf("%0d translations in %0d cycles", count_end - count_start, window));
+    $display("FIGURE distinct_per_kcycle %0d", (count_end - count_start) * 1000 / window);
+
+    drain();
+    wait_core(20);
+    counters_check();
+  endtask
+
+  // workload: uniform traffic with 2% misses and 100-cycle fills
+
+  task automatic test_workload();
+    bit [47:0] pages[$];
+    bit [47:0] cold[$];
+    longint count_start;
+    longint count_end;
+    longint window;
+    longint cold_before;
+    longint requests_before;
+    start_run();
+    load_pasid(ENTRY_A, PASID_A);
+
+    // Keep one warm page in every fourth set and at most two cold pages in each other set,
+    // so that no fill ever evicts a page the traffic expects to hit.
+    for (int b = 0; b < 4; b++)
+      for (int s = 0; s < 256; s += 4) begin
+        warm_va[b].push_back(make_va(26'h2A0_0000 + 26'(s * 4 + b), b, s, 12'h000));
+        pages.push_back(warm_va[b][$]);
+      end
+    for (int b = 0; b < 4; b++) begin
+      cold.delete();
+      for (int copy = 0; copy < 2; copy++)
+        for (int s = 0; s < 256; s++)
+          if (s % 4 != 0)
+            cold.push_back(make_va(26'h3C0_0000 + 26'(copy * 4096 + s * 4 + b), b, s, 12'h000));
+      cold.shuffle();
+      foreach (cold[i])
+        cold_va[b].push_back(cold[i]);
+    end
+
+    note("warming 256 pages");
+    fill_latency = 2;
+    hold_min = 1;
+    hold_max = 4;
+    warm_pages(PASID_A, pages);
+
+    wait_core(HIT_AFTER_FILL + 4);
+
+    // run one miss in every 50 requests, fills 100 cycles after their miss
+    note("sustained traffic, 1,000 cycles of warm-up");
+    fill_latency = 100;
+    hold_min = 1;
+    hold_max = 30;
+    for (int p = 0; p < PORTS; p++) begin
+      traffic_pasid[p] = PASID_A;
+      traffic[p] = TRAFFIC_UNIFORM;
+    end
+    wait_core(1000);
+    window = 10000;
+    count_start = translations();
+    cold_before = uniform_cold_requests;
+    requests_before = uniform_requests;
+    for (int k = 0; k < 5; k++) begin
+      wait_core(int'(window / 5));
+      note($sformatf("%0d translations in %0d cycles", translations() - count_start, (k + 1) * window / 5));
+    end
+    count_end = translations();
+    note($sformatf("%0d translations in %0d cycles, %0d misses in %0d requests", count_end - count_start, window,
+                   uniform_cold_requests - cold_before, uniform_requests - requests_before));
+    $display("FIGURE uniform_per_kcycle %0d", (count_end - count_start) * 1000 / window);
+
+    drain(8000);
+    wait_core(20);
+    counters_check();
+  endtask
+
+  // sweep: a PASID-wide invalidation with nothing in flight
+
+  task automatic test_sweep();
+    bit [47:0] pages_a[$];
+    bit [47:0] pages_b[$];
+    int handle;
+    int cycles;
+    int ids[$];
+    start_run();
+    load_pasid(ENTRY_A, PASID_A);
+    load_pasid(ENTRY_B, PASID_B);
+
+    note("caching pages of two PASIDs");
+    fill_latency = 6;
+    for (int i = 0; i < 16; i++)
+      pages_a.push_back(make_va(26'h05E_E000 + 26'(i), i % 4, 17 * i, 12'h000));
+    for (int i = 0; i < 8; i++)
+      pages_b.push_back(make_va(26'h0B0_0000 + 26'(i), i % 4, 17 * i, 12'h000));
+    warm_pages(PASID_A, pages_a);
+    warm_pages(PASID_B, pages_b);
+    drain();
+    wait_core(40);
+
+    note("PASID-wide sweep");
+    handle = invalidate(1'b0, PASID_A);
+    wait_complete(handle, 1000);
+    cycles = edges_between(inv_accept_cycle[handle], inv_done_cycle[handle]);
+    note($sformatf("sweep took %0d cycles", cycles));
+    $display("FIGURE sweep_cycles %0d", cycles);
+    if (cycles < SWEEP_SETS || cycles > SWEEP_LIMIT)
+      fail($sformatf("sweep took %0d cycles, expected %0d to %0d", cycles, SWEEP_SETS, SWEEP_LIMIT));
+
+    note("swept PASID misses, the other still hits");
+    foreach (pages_a[i])
+      ids.push_back(submit(i % PORTS, PASID_A, pages_a[i] | 48'h0AB, 1'b0, EXPECT_MISS));
+    foreach (pages_b[i])
+      ids.push_back(submit(i % PORTS, PASID_B, pages_b[i] | 48'h0CD, 1'b0, EXPECT_HIT));
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    drain();
+
+    note("completion bounds of a probe, a swept range and a PASID without an entry");
+    bound_check(invalidate(1'b1, PASID_B, pages_b[0][47:12], 10'd0), 1'b1, 1'b1, pages_b[0][47:12], 1);
+    bound_check(invalidate(1'b1, PASID_B, {pages_b[2][47:14], 2'd1}, 10'd1023), 1'b1, 1'b1,
+                {pages_b[2][47:14], 2'd1}, 1024);
+    bound_check(invalidate(1'b0, PASID_NONE), 1'b0, 1'b0, '0, 0);
+
+    // A swept range may clear the whole context, so the page outside it can go either way.
+    ids.delete();
+    ids.push_back(submit(0, PASID_B, pages_b[0], 1'b0, EXPECT_MISS));
+    ids.push_back(submit(1, PASID_B, pages_b[1], 1'b0, EXPECT_ANY));
+    ids.push_back(submit(2, PASID_B, pages_b[2], 1'b0, EXPECT_MISS));
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    drain();
+    wait_core(20);
+    counters_check();
+  endtask
+
+  // Time one invalidation with nothing in flight against its bound.
+  task automatic bound_check(int handle, bit has_entry, bit range, bit [35:0] first, int pages);
+    int cycles;
+    int bound;
+    bound = completion_bound(has_entry, range, first, pages, 1'b0);
+    wait_complete(handle, 1000);
+    cycles = edges_between(inv_accept_cycle[handle], inv_done_cycle[handle]);
+    note($sformatf("%s completed in %0d cycles, bound %0d", !range ? "PASID-wide" : $sformatf("range of %0d", pages),
+                   cycles, bound));
+    if (cycles > bound)
+      fail($sformatf("invalidation completed in %0d cycles, bound %0d", cycles, bound));
+    wait_core(20);
+  endtask
+
+  // virus: sweeps alternating with full traffic on distinct banks
+
+  task automatic test_virus();
+    bit [47:0] pages[$];
+    int handle;
+    int ids[$];
+    start_run();
+    load_pasid(0, PASID_V1);
+    load_pasid(CONTEXTS - 2, PASID_V2);
+    load_pasid(31, PASID_SWEEP);
+
+    // Give each port two pages that differ in every address, PASID and PA bit but the bank.
+    for (int p = 0; p < PORTS; p++) begin
+      virus_va[p][0] = {26'h155_5555, 8'h55, 2'(p), 12'h555};
+      virus_va[p][1] = {26'h2AA_AAAA, 8'hAA, 2'(p), 12'hAAA};
+      model.ppn_base[page_key(PASID_V1, virus_va[p][0][47:12], 1'b0)] = 40'h55_5555_5555;
+      model.ppn_base[page_key(PASID_V2, virus_va[p][1][47:12], 1'b0)] = 40'hAA_AAAA_AAAA;
+      virus_step[p] = 0;
+    end
+
+    note("caching the toggling pages with write permission");
+    fill_latency = 4;
+    for (int p = 0; p < PORTS; p++) begin
+      ids.push_back(submit(p, PASID_V1, virus_va[p][0], 1'b1, EXPECT_MISS, -1, 1));
+      ids.push_back(submit(p, PASID_V2, virus_va[p][1], 1'b1, EXPECT_MISS, -1, 1));
+    end
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    for (int i = 0; i < 16; i++)
+      pages.push_back(make_va(26'h0F0_0000 + 26'(i), i % 4, 9 * i + 1, 12'h000));
+    warm_pages(PASID_SWEEP, pages);
+    drain();
+
+    note("traffic with a sweep every period");
+    for (int p = 0; p < PORTS; p++)
+      traffic[p] = TRAFFIC_VIRUS;
+    for (int period = 0; period < 4; period++) begin
+      handle = invalidate(1'b0, PASID_SWEEP);
+      wait_complete(handle, 2000);
+
+      // The traffic phase draws more than a whole period, since a sweep leaves the data macros idle.
+      if (period == 2)
+        $display("FIGURE virus_start_ns %.1f", $realtime);
+      wait_core(256);
+      if (period == 2)
+        $display("FIGURE virus_end_ns %.1f", $realtime);
+      note($sformatf("period %0d done, %0d translations", period, translations()));
+    end
+    drain();
+    wait_core(20);
+    counters_check();
+  endtask
+
+  // invalidate: the review cases around counting and completion
+
+  task automatic test_invalidate();
+    start_run();
+    load_pasid(ENTRY_A, PASID_A);
+    load_pasid(ENTRY_B, PASID_B);
+    load_pasid(ENTRY_C, PASID_C);
+    load_pasid(ENTRY_D, PASID_D);
+    fill_latency = 10;
+    hold_min = 2;
+    hold_max = 20;
+
+    case_stale_miss();
+    case_stale_answer_waiting();
+    case_two_on_one_page();
+    case_large_fill_across_range();
+    case_fill_behind_sweep();
+    case_fill_descriptor_race();
+    case_fault_fill_counted();
+    case_queue_full();
+    case_widened_range();
+    case_large_fill_behind_sweep();
+    case_lookups_at_drain();
+    drain();
+    wait_core(20);
+    counters_check();
+    for (int i = 0; i < CONTEXTS; i++)
+      if (i == ENTRY_A || i == ENTRY_B || i == ENTRY_C || i == ENTRY_D)
+        dir_check(i);
+  endtask
+
+  // R1: the miss is outstanding when a PASID-wide invalidation arrives, its fill comes after the sweep.
+  task automatic case_stale_miss();
+    bit [47:0] va;
+    int id;
+    int handle;
+    walk_t fresh;
+    note("R1: fill returned after the sweep ends");
+    va = make_va(26'h0E1_0001, 1, 77, 12'h321);
+    hold_key[model.key_of(PASID_A, va[47:12])] = 1'b1;
+    id = submit(2, PASID_A, va, 1'b0, EXPECT_MISS, -1, HOLD_MANUAL);
+    wait_core(40);
+    handle = invalidate(1'b0, PASID_A);
+    wait_core(400);
+    check_not_completed(handle, "a counted miss has no fill yet");
+    release_fills(model.key_of(PASID_A, va[47:12]));
+    wait_answer(id);
+    wait_core(200);
+    check_not_completed(handle, "the stale answer is still held");
+    retire_request(id);
+    wait_complete(handle, 600);
+
+    // The stale fill must not have been cached.
+    id = submit(3, PASID_A, va, 1'b0, EXPECT_MISS);
+    wait_answer(id);
+    fresh = model.walk(PASID_A, va[47:12], 1'b0);
+    if (model.log[id].pa != physical_address(fresh.ppn, fresh.large_page, va))
+      fail("refill after R1 does not carry the new mapping");
+    drain();
+  endtask
+
+  // R1 with the answer waiting behind a stream of hits on its own port
+  task automatic case_stale_answer_waiting();
+    bit [47:0] va;
+    bit [47:0] pages[$];
+    int id;
+    int handle;
+    note("R1: stale answer waiting for a response slot");
+    stream_va.delete();
+    for (int i = 0; i < 8; i++) begin
+      stream_va.push_back(make_va(26'h05C_0000 + 26'(i), i % 4, 200 + i, 12'h000));
+      pages.push_back(stream_va[$]);
+    end
+    warm_pages(PASID_C, pages);
+    stream_pasid = PASID_C;
+    traffic[0] = TRAFFIC_STREAM;
+    va = make_va(26'h0E1_0002, 2, 91, 12'h0F0);
+    hold_key[model.key_of(PASID_A, va[47:12])] = 1'b1;
+    id = submit(0, PASID_A, va, 1'b1, EXPECT_MISS, -1, HOLD_MANUAL);
+    wait_core(30);
+    handle = invalidate(1'b1, PASID_A, va[47:12], 10'd0);
+    wait_core(20);
+    release_fills(model.key_of(PASID_A, va[47:12]));
+    wait_answer(id);
+    wait_core(150);
+    check_not_completed(handle, "the stale answer is still held");
+    retire_request(id);
+    wait_complete(handle, 600);
+    traffic[0] = TRAFFIC_NONE;
+    drain();
+  endtask
+
+  // R2 and second-review case 4: two invalidations on one page with lookups around the second.
+  task automatic case_two_on_one_page();
+    bit [47:0] va;
+    int first;
+    int second;
+    int holder;
+    int refill;
+    int around[$];
+    int offsets[$];
+    int retire_at;
+    note("R2: two invalidations on one page with lookups in flight");
+    offsets = '{-6, -3, -1, 0, 1, 2, 3, 5, 8};
+    foreach (offsets[k]) begin
+      va = make_va(26'h0E2_0000 + 26'(k), k % 4, 40 + 3 * k, 12'h010);
+      around.delete();
+
+      // hold an old descriptor to keep the first invalidation waiting
+      holder = submit(0, PASID_A, va, 1'b0, EXPECT_MISS, -1, HOLD_MANUAL);
+      wait_answer(holder);
+      first = invalidate(1'b1, PASID_A, va[47:12], 10'd0);
+      wait_core(PROBE_SCAN + 2 * PROGRESS_SLACK);
+      check_not_completed(first, "the old descriptor is held");
+
+      // refill once the first is neither active nor scanning, and hold it across the second
+      refill = submit(1, PASID_A, va, 1'b0, EXPECT_ANY, -1, HOLD_MANUAL);
+      wait_answer(refill);
+      wait_core(10);
+
+      if (offsets[k] < 0) begin
+        around.push_back(submit(2, PASID_A, va | 48'h1, 1'b0, EXPECT_ANY, -1, HOLD_MANUAL));
+        around.push_back(submit(3, PASID_A, va | 48'h2, 1'b0, EXPECT_ANY, -1, HOLD_MANUAL));
+        wait_core(-offsets[k]);
+        second = invalidate(1'b1, PASID_A, va[47:12], 10'd0);
+      end else begin
+        second = invalidate(1'b1, PASID_A, va[47:12], 10'd0);
+        wait_core(offsets[k]);
+        around.push_back(submit(2, PASID_A, va | 48'h1, 1'b0, EXPECT_ANY, -1, HOLD_MANUAL));
+        around.push_back(submit(3, PASID_A, va | 48'h2, 1'b0, EXPECT_ANY, -1, HOLD_MANUAL));
+      end
+
+      // release the old descriptor while the second scan runs
+      retire_at = 2 * k;
+      wait_core(retire_at);
+      retire_request(holder);
+      wait_complete(first, 600);
+      foreach (around[i])
+        wait_answer(around[i]);
+      wait_core(300);
+      check_not_completed(second, "the refilled descriptor is held");
+      retire_request(refill);
+      wait_core(20);
+      foreach (around[i])
+        retire_request(around[i]);
+      wait_complete(second, 600);
+    end
+    drain();
+  endtask
+
+  // R3: a 2 MB fill outstanding across a one-page range invalidation.
+  task automatic case_large_fill_across_range();
+    bit [47:0] va;
+    bit [47:0] other;
+    bit [47:0] probe;
+    int id;
+    int handle;
+    note("R3: 2 MB fill outstanding across a one-page range");
+    va = {27'h000_1A2B, 9'h033, 12'h456};
+    other = {27'h000_1A2B, 9'h1F0, 12'h000};
+    model.large_region[region_key(PASID_C, va[47:12])] = 1'b1;
+    hold_key[model.key_of(PASID_C, va[47:12])] = 1'b1;
+    id = submit(1, PASID_C, va, 1'b0, EXPECT_MISS, -1, HOLD_MANUAL);
+    wait_core(40);
+    handle = invalidate(1'b1, PASID_C, other[47:12], 10'd0);
+    wait_core(200);
+    check_not_completed(handle, "the 2 MB miss has no fill yet");
+    release_fills(model.key_of(PASID_C, va[47:12]));
+    wait_answer(id);
+    wait_core(200);
+    check_not_completed(handle, "the stale 2 MB answer is held");
+    retire_request(id);
+    wait_complete(handle, 600);
+
+    // check that nothing of the old 2 MB page was cached
+    id = submit(2, PASID_C, va, 1'b0, EXPECT_MISS);
+    wait_answer(id);
+    wait_core(30);
+
+    // cache it again, then remove it with a one-page range elsewhere in the region
+    probe = {27'h000_1A2B, 9'h033, 12'h789};
+    id = submit(3, PASID_C, probe, 1'b0, EXPECT_HIT);
+    wait_answer(id);
+    drain();
+    handle = invalidate(1'b1, PASID_C, other[47:12], 10'd0);
+    wait_complete(handle, 1200);
+    id = submit(0, PASID_C, probe, 1'b0, EXPECT_MISS);
+    wait_answer(id);
+    drain();
+  endtask
+
+  // Second-review case 1: a fill's bank write waits behind another PASID's sweep.
+  task automatic case_fill_behind_sweep();
+    bit [47:0] va;
+    int id;
+    int sweep;
+    int handle;
+    note("case 1: fill written behind another PASID's sweep");
+    for (int variant = 0; variant < 2; variant++) begin
+      va = make_va(26'h0C1_0000 + 26'(variant), 2, 150 + variant, 12'h009);
+      hold_key[model.key_of(PASID_D, va[47:12])] = 1'b1;
+      id = submit(2, PASID_D, va, 1'b0, EXPECT_MISS, 9, HOLD_MANUAL);
+      wait_core(40);
+      sweep = invalidate(1'b0, PASID_B);
+      wait_core(6);
+      release_fills(model.key_of(PASID_D, va[47:12]));
+      wait_answer(id, 4000);
+      if (variant == 0) begin
+        retire_request(id);
+        wait_core(4);
+        handle = invalidate(1'b0, PASID_D);
+      end else begin
+        handle = invalidate(1'b0, PASID_D);
+        wait_core(30);
+        retire_request(id);
+      end
+      wait_complete(sweep, 1200);
+      wait_complete(handle, 1500);
+    end
+    drain();
+  endtask
+
+  // Second-review case 5: a fill for a port that hits every cycle, invalidated as it is taken.
+  task automatic case_fill_descriptor_race();
+    bit [47:0] va;
+    bit [47:0] pages[$];
+    int id;
+    int handle;
+    int offsets[$];
+    note("case 5: fill descriptor while its port hits every cycle");
+    stream_va.delete();
+    for (int i = 0; i < 8; i++) begin
+      stream_va.push_back(make_va(26'h05C_1000 + 26'(i), i % 4, 210 + i, 12'h000));
+      pages.push_back(stream_va[$]);
+    end
+    warm_pages(PASID_C, pages);
+    stream_pasid = PASID_C;
+    offsets = '{-2, -1, 0, 1, 2, 3};
+    traffic[0] = TRAFFIC_STREAM;
+    foreach (offsets[k]) begin
+      va = make_va(26'h0C5_0000 + 26'(k), k % 4, 120 + k, 12'h0F0);
+      hold_key[model.key_of(PASID_A, va[47:12])] = 1'b1;
+      id = submit(0, PASID_A, va, 1'b0, EXPECT_MISS, -1, HOLD_MANUAL);
+      wait_core(40);
+      if (offsets[k] < 0) begin
+        handle = invalidate(1'b1, PASID_A, va[47:12], 10'd0);
+        wait_core(-offsets[k]);
+        release_fills(model.key_of(PASID_A, va[47:12]));
+      end else begin
+        release_fills(model.key_of(PASID_A, va[47:12]));
+        wait_core(offsets[k]);
+        handle = invalidate(1'b1, PASID_A, va[47:12], 10'd0);
+      end
+      wait_answer(id);
+      wait_core(200);
+      check_not_completed(handle, "the new descriptor is held");
+      retire_request(id);
+      wait_complete(handle, 600);
+    end
+    traffic[0] = TRAFFIC_NONE;
+    drain();
+  endtask
+
+  // Second-review case 6: a counted miss whose fill is a fault releases its count.
+  task automatic case_fault_fill_counted();
+    bit [47:0] va;
+    int id;
+    int handle;
+    note("case 6: counted miss answered by a fault fill");
+    va = make_va(26'h0C6_0000, 3, 66, 12'h040);
+    model.unmapped[model.key_of(PASID_B, va[47:12])] = 1'b1;
+    hold_key[model.key_of(PASID_B, va[47:12])] = 1'b1;
+    id = submit(1, PASID_B, va, 1'b0, EXPECT_FAULT, 9, HOLD_MANUAL);
+    wait_core(40);
+    handle = invalidate(1'b0, PASID_B);
+    wait_core(300);
+    check_not_completed(handle, "the counted miss has no fill yet");
+    release_fills(model.key_of(PASID_B, va[47:12]));
+    wait_answer(id);
+    wait_complete(handle, 800);
+    model.unmapped.delete(model.key_of(PASID_B, va[47:12]));
+    drain();
+  endtask
+
+  // Eight invalidations outstanding, a ninth waits, completions in arrival order.
+  task automatic case_queue_full();
+    bit [47:0] va;
+    int id;
+    int handles[$];
+    note("eight outstanding invalidations");
+    va = make_va(26'h0C8_0000, 0, 88, 12'h000);
+    id = submit(0, PASID_A, va, 1'b0, EXPECT_MISS, -1, HOLD_MANUAL);
+    wait_answer(id);
+    for (int i = 0; i < 9; i++)
+      if (i == 4)
+        handles.push_back(invalidate(1'b0, PASID_NONE, '0, '0, 8'hE0 + i));
+      else
+        handles.push_back(invalidate(1'b1, PASID_A, va[47:12], 10'(i), 8'hE0 + i));
+    wait_core(400);
+    foreach (handles[i])
+      check_not_completed(handles[i], "the first waits for a held descriptor");
+    if (inv_accept_cycle.exists(handles[8]))
+      fail("ninth invalidation accepted with eight outstanding");
+    retire_request(id);
+    foreach (handles[i])
+      wait_complete(handles[i], 3000);
+    drain();
+  endtask
+
+  // A range on a context with 2 MB entries is widened, and a wide one becomes a sweep.
+  task automatic case_widened_range();
+    bit [47:0] base;
+    bit [47:0] small_page;
+    int ids[$];
+    int handle;
+    note("widened range on a context with 2 MB entries");
+    base = {27'h000_2B00, 9'h000, 12'h000};
+    model.large_region[region_key(PASID_C, base[47:12])] = 1'b1;
+    small_page = {27'h000_2B01, 9'h055, 12'h000};
+    ids.push_back(submit(0, PASID_C, base | 48'h1_2000, 1'b0, EXPECT_MISS));
+    ids.push_back(submit(1, PASID_C, small_page, 1'b0, EXPECT_MISS));
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    drain();
+    wait_core(20);
+    dir_check(ENTRY_C);
+
+    // 600 pages from the end of the 2 MB region into the next one
+    handle = invalidate(1'b1, PASID_C, {base[47:21], 9'h1F0}, 10'd599);
+    wait_complete(handle, 1200);
+    ids.delete();
+    ids.push_back(submit(2, PASID_C, base | 48'h1_2000, 1'b0, EXPECT_MISS));
+    ids.push_back(submit(3, PASID_C, small_page, 1'b0, EXPECT_MISS));
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    drain();
+  endtask
+
+  // A 2 MB fill taken while its bank is held by a sweep, then a one-page range elsewhere in its region.
+  task automatic case_large_fill_behind_sweep();
+    localparam int ENTRY_G = 43;
+    localparam bit [19:0] PASID_G = 20'h0_4747;
+    bit [47:0] va;
+    bit [47:0] other;
+    int id;
+    int sweep;
+    int handle;
+    note("2 MB fill waiting for its bank across a one-page range");
+    load_pasid(ENTRY_G, PASID_G);
+    va = {27'h000_3C3C, 9'h0A1, 12'h010};
+    other = {27'h000_3C3C, 9'h1F7, 12'h000};
+    model.large_region[region_key(PASID_G, va[47:12])] = 1'b1;
+    hold_key[model.key_of(PASID_G, va[47:12])] = 1'b1;
+    id = submit(1, PASID_G, va, 1'b0, EXPECT_MISS);
+    while (waiting_fills(model.key_of(PASID_G, va[47:12])) == 0)
+      wait_core(1);
+    sweep = invalidate(1'b0, PASID_B);
+    while (!inv_accept_cycle.exists(sweep))
+      wait_core(1);
+    wait_core(10);
+    release_fills(model.key_of(PASID_G, va[47:12]));
+    wait_answer(id);
+    wait_core(10);
+    handle = invalidate(1'b1, PASID_G, other[47:12], 10'd0);
+    wait_complete(sweep, 1000);
+    wait_complete(handle, 1000);
+    wait_core(HIT_AFTER_FILL + 4);
+    id = submit(2, PASID_G, va | 48'h100, 1'b0, EXPECT_MISS);
+    wait_answer(id);
+    drain();
+  endtask
+
+  // Lookups that read a bank just as an invalidation's probe ends are still counted.
+  task automatic case_lookups_at_drain();
+    bit [47:0] pages[$];
+    int handle;
+    note("lookups around the end of a probe");
+    stream_va.delete();
+    for (int i = 0; i < 4; i++) begin
+      stream_va.push_back(make_va(26'h0DD_0000 + 26'(i), i, 180 + i, 12'h000));
+      pages.push_back(stream_va[$]);
+    end
+    warm_pages(PASID_A, pages);
+    stream_pasid = PASID_A;
+    stream_kind = EXPECT_ANY;
+    hold_min = 20;
+    hold_max = 60;
+    for (int p = 0; p < PORTS; p++)
+      traffic[p] = TRAFFIC_STREAM;
+    for (int round = 0; round < 12; round++) begin
+      wait_core(rng.between(20, 60));
+      handle = invalidate(1'b1, PASID_A, stream_va[round % 4][47:12], 10'd0);
+      wait_complete(handle, 1000);
+    end
+    stop_traffic();
+    stream_kind = EXPECT_HIT;
+    hold_min = 2;
+    hold_max = 20;
+    drain();
+  endtask
+
+  // directory: refusals, clean marks, register map and counters
+
+  task automatic test_directory();
+    bit [47:0] va;
+    bit [47:0] pages[$];
+    int ids[$];
+    int id;
+    int handle;
+    int holder;
+    start_run();
+
+    note("register map and access errors");
+    reg_check(REG_ID, ID_VALUE);
+    reg_check(REG_STATUS, 32'h0);
+    reg_check(REG_CONTROL, 32'h1);
+    for (int i = 0; i < CONTEXTS; i++)
+      dir_check(i);
+    reg_check(32'h00C, 32'h0, '1, 1'b1);
+    reg_check(32'h03C, 32'h0, '1, 1'b1);
+    reg_check(32'h060, 32'h0, '1, 1'b1);
+    reg_check(32'h0FC, 32'h0, '1, 1'b1);
+    reg_check(REG_DIR + 32'(4 * CONTEXTS), 32'h0, '1, 1'b1);
+    reg_check(32'hFFC, 32'h0, '1, 1'b1);
+    reg_check(32'hABCD_E000, ID_VALUE);
+    reg_check(32'h7777_7108, 32'h0400_0000, 32'hFFF0_0000);
+    size_error_check();
+    read_only_check();
+
+    note("loads and lookups");
+    fill_latency = 8;
+    load_pasid(ENTRY_A, PASID_A);
+    load_pasid(ENTRY_B, PASID_B);
+    dir_check(ENTRY_A);
+    for (int i = 0; i < 8; i++)
+      pages.push_back(make_va(26'h0D1_0000 + 26'(i), i % 4, 11 * i, 12'h000));
+    warm_pages(PASID_A, pages);
+    wait_core(HIT_AFTER_FILL + 4);
+
+    note("R6: a second entry for a valid PASID is refused");
+    dir_set(ENTRY_C, dir_word(PASID_A, 1'b1, 1'b1), 1'b1);
+    dir_set(ENTRY_C, dir_word(PASID_A, 1'b1, 1'b0), 1'b1);
+    dir_check(ENTRY_C);
+    reg_check(REG_COUNTERS + 4 * CNT_REFUSED, 32'(model.counts[CNT_REFUSED]));
+    foreach (pages[i])
+      ids.push_back(submit(i % PORTS, PASID_A, pages[i] | 48'h77, 1'b0, EXPECT_HIT));
+    foreach (ids[i])
+      wait_answer(ids[i]);
+
+    note("R6: repointing or clearing an entry that is not clean is refused");
+    dir_set(ENTRY_A, dir_word(PASID_C, 1'b1, 1'b1), 1'b1);
+    dir_set(ENTRY_A, dir_word(PASID_A, 1'b0, 1'b0), 1'b1);
+    dir_set(ENTRY_A, dir_word(PASID_C, 1'b1, 1'b0), 1'b1);
+    dir_set(ENTRY_C, dir_word(PASID_C, 1'b0, 1'b1), 1'b1);
+    dir_check(ENTRY_A);
+    dir_check(ENTRY_C);
+    handle = invalidate(1'b1, PASID_A, pages[0][47:12], 10'd3);
+    wait_complete(handle, 800);
+    ids.delete();
+    ids.push_back(submit(0, PASID_A, pages[0], 1'b0, EXPECT_MISS));
+    ids.push_back(submit(1, PASID_A, pages[5], 1'b0, EXPECT_HIT));
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    drain();
+
+    note("disable, sweep while disabled, then repoint");
+    dir_set(ENTRY_A, dir_word(PASID_A, 1'b1, 1'b0));
+    dir_check(ENTRY_A);
+    id = submit(2, PASID_A, pages[1], 1'b0, EXPECT_FAULT, -1, HOLD_RANDOM, HIT_LATENCY);
+    wait_answer(id);
+    dir_set(ENTRY_A, dir_word(PASID_C, 1'b1, 1'b0), 1'b1);
+    handle = invalidate(1'b0, PASID_A);
+    wait_complete(handle, 1000);
+    wait_core(20);
+    dir_check(ENTRY_A);
+    if (!model.dir[ENTRY_A].clean)
+      fail("bench: entry A not clean after a sweep while disabled");
+    dir_set(ENTRY_A, dir_word(PASID_C, 1'b1, 1'b0));
+    dir_set(ENTRY_A, dir_word(PASID_C, 1'b1, 1'b1));
+    dir_check(ENTRY_A);
+    ids.delete();
+    foreach (pages[i])
+      ids.push_back(submit(i % PORTS, PASID_C, pages[i], 1'b0, EXPECT_MISS));
+    ids.push_back(submit(3, PASID_A, pages[2], 1'b0, EXPECT_FAULT));
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    drain();
+
+    note("case 2: clearing VALID of an entry in use is refused");
+    load_pasid(ENTRY_D, PASID_D);
+    va = make_va(26'h0D2_0000, 1, 9, 12'h000);
+    holder = submit(1, PASID_D, va, 1'b0, EXPECT_MISS, 9, HOLD_MANUAL);
+    wait_answer(holder);
+    dir_set(ENTRY_D, dir_word(PASID_D, 1'b1, 1'b0));
+    dir_set(ENTRY_D, dir_word(PASID_D, 1'b0, 1'b0), 1'b1);
+    dir_check(ENTRY_D);
+    handle = invalidate(1'b0, PASID_D);
+    wait_core(400);
+    check_not_completed(handle, "slot 9 still holds a translation");
+    retire_request(holder);
+    wait_complete(handle, 600);
+    wait_core(20);
+    dir_check(ENTRY_D);
+    dir_set(ENTRY_D, dir_word(PASID_D, 1'b0, 1'b0));
+    dir_check(ENTRY_D);
+    dir_set(ENTRY_D, dir_word(PASID_B, 1'b1, 1'b1), 1'b1);
+    dir_set(ENTRY_D, dir_word(20'h0_9999, 1'b1, 1'b1));
+    dir_check(ENTRY_D);
+    id = submit(0, 20'h0_9999, va, 1'b0, EXPECT_MISS);
+    wait_answer(id);
+    drain();
+
+    clean_after_enabled_case();
+    queued_disable_case(1'b0);
+    queued_disable_case(1'b1);
+    miss_while_active_case();
+
+    note("counters: disable, clear, enable");
+    wait_core(20);
+    counters_check();
+    reg_write(REG_CONTROL, 32'h0);
+    reg_check(REG_CONTROL, 32'h0);
+    ids.delete();
+    ids.push_back(submit(0, PASID_B, make_va(26'h0D4_0000, 0, 3, 12'h000), 1'b0, EXPECT_MISS));
+    ids.push_back(submit(1, PASID_NONE, make_va(26'h0D4_0001, 1, 3, 12'h000), 1'b0, EXPECT_FAULT));
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    retire_slot(2, 100);
+    drain();
+    wait_core(20);
+    counters_check();
+    reg_write(REG_CONTROL, 32'h3);
+    reg_check(REG_CONTROL, 32'h1);
+    counters_check();
+    wait_core(HIT_AFTER_FILL);
+    ids.delete();
+    ids.push_back(submit(0, PASID_B, make_va(26'h0D4_0000, 0, 3, 12'h000), 1'b0, EXPECT_HIT));
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    drain();
+    wait_core(20);
+    counters_check();
+
+    note("a transfer with hsel low is ignored");
+    unselected_write_check();
+    for (int i = 0; i < CONTEXTS; i++)
+      dir_check(i);
+  endtask
+
+  // Second-review case 3: an entry enabled at the sweep's acceptance must not be marked clean.
+  task automatic clean_after_enabled_case();
+    localparam int ENTRY_E = 41;
+    localparam bit [19:0] PASID_E = 20'h0_3C3C;
+    bit [47:0] old_page;
+    bit [47:0] new_page;
+    int holder;
+    int id;
+    int handle;
+    note("case 3: no clean mark after an invalidation that began while enabled");
+    load_pasid(ENTRY_E, PASID_E);
+    old_page = make_va(26'h0D3_0000, 2, 19, 12'h000);
+    new_page = make_va(26'h0D3_0001, 3, 23, 12'h000);
+    holder = submit(2, PASID_E, old_page, 1'b0, EXPECT_MISS, -1, HOLD_MANUAL);
+    wait_answer(holder);
+    handle = invalidate(1'b0, PASID_E);
+    wait_core(320);
+    id = submit(3, PASID_E, new_page, 1'b0, EXPECT_MISS);
+    wait_answer(id);
+    wait_core(20);
+    dir_set(ENTRY_E, dir_word(PASID_E, 1'b1, 1'b0));
+    wait_core(20);
+    retire_request(holder);
+    wait_complete(handle, 800);
+    wait_core(20);
+    dir_check(ENTRY_E);
+    if (model.dir[ENTRY_E].clean || !model.dir[ENTRY_E].clean_known)
+      fail("bench: entry E should be known not clean");
+    dir_set(ENTRY_E, dir_word(20'h0_5A5A, 1'b1, 1'b1), 1'b1);
+    drain();
+
+    // sweep again while disabled to make it clean, then check that the new PASID sees no old page
+    handle = invalidate(1'b0, PASID_E);
+    wait_complete(handle, 1000);
+    wait_core(20);
+    dir_check(ENTRY_E);
+    dir_set(ENTRY_E, dir_word(20'h0_5A5A, 1'b1, 1'b1));
+    dir_check(ENTRY_E);
+    id = submit(0, 20'h0_5A5A, new_page, 1'b0, EXPECT_MISS);
+    wait_answer(id);
+    id = submit(1, 20'h0_5A5A, old_page, 1'b0, EXPECT_MISS);
+    wait_answer(id);
+    drain();
+  endtask
+
+  // Requests queued behind another PASID's sweep are checked again when they issue, and a
+  // disable counts even when the entry is enabled again before they issue.
+  task automatic queued_disable_case(bit enable_again);
+    localparam int ENTRY_F = 42;
+    localparam bit [19:0] PASID_F = 20'h0_6E6E;
+    bit [47:0] pages[$];
+    int ids[$];
+    int sweep;
+    note(enable_again ? "disable and enable again with requests queued behind a sweep"
+                      : "disable with requests queued behind a sweep");
+    load_pasid(ENTRY_F, PASID_F);
+    for (int b = 0; b < 4; b++)
+      pages.push_back(make_va(26'h0D5_0000 + 26'(b) + (enable_again ? 26'h10 : 26'h0), b, 70 + b, 12'h000));
+    warm_pages(PASID_F, pages);
+    wait_core(HIT_AFTER_FILL + 4);
+    sweep = invalidate(1'b0, PASID_B);
+    while (!inv_accept_cycle.exists(sweep))
+      wait_core(1);
+
+    // queue requests behind the sweep, which keeps them from issuing before the disable below
+    wait_core(12);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 2; k++)
+        ids.push_back(submit(p, PASID_F, pages[(p + k) % 4] | 48'h10, 1'b0, EXPECT_FAULT));
+    wait_core(2);
+    dir_set(ENTRY_F, dir_word(PASID_F, 1'b1, 1'b0));
+    if (enable_again)
+      dir_set(ENTRY_F, dir_word(PASID_F, 1'b1, 1'b1));
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    wait_complete(sweep, 800);
+    if (!enable_again)
+      dir_set(ENTRY_F, dir_word(PASID_F, 1'b1, 1'b1));
+    wait_core(HIT_AFTER_FILL);
+    ids.delete();
+    foreach (pages[i])
+      ids.push_back(submit(i, PASID_F, pages[i] | 48'h20, 1'b0, EXPECT_HIT));
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    drain();
+  endtask
+
+  // A lookup issued just before a disable can miss after a sweep is accepted. Its fill must not be
+  // cached, or the context is marked clean while it holds an entry and the next PASID sees it.
+  task automatic miss_while_active_case();
+    localparam int ENTRY_H = 44;
+    bit [19:0] pasid;
+    bit [19:0] next_pasid;
+    bit [47:0] pages[$];
+    bit [31:0] data;
+    bit error;
+    int handle;
+    int ids[$];
+    note("D1: misses around a disable and a sweep of a context that is then repointed");
+    for (int i = 0; i < 8; i++)
+      pages.push_back(make_va(26'h0D7_0000 + 26'(i), i % 4, 90 + i, 12'h000));
+    pasid = 20'h1_0000;
+    load_pasid(ENTRY_H, pasid);
+    fill_latency = 2;
+    for (int round = 0; round < 6; round++) begin
+      random_pasids = '{pasid};
+      random_pages = pages;
+      random_rate = 40;
+      for (int p = 0; p < PORTS; p++)
+        traffic[p] = TRAFFIC_RANDOM;
+      wait_core(rng.between(10, 40));
+      fork
+        dir_set(ENTRY_H, dir_word(pasid, 1'b1, 1'b0));
+        begin
+          wait_core(rng.between(0, 24));
+          handle = invalidate(1'b0, pasid);
+        end
+      join
+      stop_traffic();
+      drain();
+
+      // sweep again while disabled if the first one began too early to count
+      ahb_read(REG_DIR + 32'(4 * ENTRY_H), data, error);
+      model.dir_learn(ENTRY_H, data);
+      if (!data[DIR_CLEAN]) begin
+        handle = invalidate(1'b0, pasid);
+        wait_complete(handle, 1000);
+        wait_core(20);
+      end
+      dir_check(ENTRY_H);
+      next_pasid = pasid + 20'h1;
+      dir_set(ENTRY_H, dir_word(next_pasid, 1'b1, 1'b1));
+      ids.delete();
+      foreach (pages[i])
+        ids.push_back(submit(i % PORTS, next_pasid, pages[i] | 48'h40, 1'b0, EXPECT_MISS));
+      foreach (ids[i])
+        wait_answer(ids[i]);
+      drain();
+      pasid = next_pasid;
+    end
+    fill_latency = 8;
+  endtask
+
+  // Writes to read-only registers and fields are ignored and answered OKAY.
+  task automatic read_only_check();
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_COUNTERS + 4 * CNT_HITS, 32'h1234_5678);
+    reg_check(REG_ID, ID_VALUE);
+    reg_check(REG_STATUS, 32'h0);
+    reg_check(REG_COUNTERS + 4 * CNT_HITS, 32'h0);
+    dir_set(7, dir_word(20'h0_7007, 1'b1, 1'b0) | 32'hFCF0_0000);
+    dir_check(7);
+    dir_set(7, dir_word(20'h0_7007, 1'b0, 1'b0));
+    dir_check(7);
+  endtask
+
+  task automatic size_error_check();
+    ahb_result_t result;
+    ahb_transfer(1'b0, REG_ID, '0, 3'd0, 1'b1, result);
+    if (!result.error)
+      fail("byte read of ID answered OKAY, expected ERROR");
+    ahb_transfer(1'b0, REG_ID + 2, '0, 3'd1, 1'b1, result);
+    if (!result.error)
+      fail("halfword read of ID answered OKAY, expected ERROR");
+    ahb_transfer(1'b0, REG_STATUS + 1, '0, 3'd2, 1'b1, result);
+    if (!result.error)
+      fail("unaligned word read answered OKAY, expected ERROR");
+    ahb_transfer(1'b1, REG_CONTROL, 32'h0, 3'd0, 1'b1, result);
+    if (!result.error)
+      fail("byte write of CONTROL answered OKAY, expected ERROR");
+    reg_check(REG_CONTROL, 32'h1);
+  endtask
+
+  task automatic unselected_write_check();
+    ahb_result_t result;
+    ahb_transfer(1'b1, REG_DIR + 4 * 5, dir_word(20'h0_7777, 1'b1, 1'b1), 3'd2, 1'b0, result);
+    ahb_transfer(1'b1, REG_CONTROL, 32'h0, 3'd2, 1'b0, result);
+    reg_check(REG_CONTROL, 32'h1);
+    dir_check(5);
+  endtask
+
+  // errors: R5, R8 and the smaller cases
+
+  task automatic test_errors();
+    start_run();
+    load_pasid(ENTRY_A, PASID_A);
+    load_pasid(ENTRY_B, PASID_B);
+    load_pasid(ENTRY_C, PASID_C);
+    fill_latency = 10;
+    case_answer_behind_hits();
+    case_read_then_write();
+    case_same_page_twice();
+    case_slot_in_flight();
+    case_stray_retires();
+    case_fault_fills();
+    case_stray_fill();
+    case_retire_during_scan();
+    drain();
+    wait_core(20);
+    counters_check();
+    case_reset_edge();
+  endtask
+
+  // R5: port 0 streams hits while its own fill and fills for the other ports come back.
+  task automatic case_answer_behind_hits();
+    bit [47:0] pages[$];
+    bit [47:0] va;
+    int ids[$];
+    note("R5: fill answers while port 0 streams hits");
+    stream_va.delete();
+    for (int i = 0; i < 8; i++) begin
+      stream_va.push_back(make_va(26'h0E5_0000 + 26'(i), i % 4, 30 + i, 12'h000));
+      pages.push_back(stream_va[$]);
+    end
+    warm_pages(PASID_C, pages);
+    stream_pasid = PASID_C;
+    traffic[0] = TRAFFIC_STREAM;
+    wait_core(30);
+    fill_latency = 40;
+    fill_accept_wait_max = 0;
+    for (int round = 0; round < 4; round++) begin
+      ids.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        va = make_va(26'h0E5_1000 + 26'(round * 4 + p), (p + round) % 4, 60 + round * 4 + p, 12'h044);
+        ids.push_back(submit(p, PASID_A, va, 1'b0, EXPECT_MISS));
+      end
+      foreach (ids[i])
+        wait_answer(ids[i]);
+      foreach (ids[i])
+        note($sformatf("round %0d port %0d answer left %0d cycles after its fill", round, i,
+                       model.log[ids[i]].fill_wait));
+    end
+    note($sformatf("longest wait for host_fill_ready %0d cycles", fill_accept_wait_max));
+    traffic[0] = TRAFFIC_NONE;
+    fill_latency = 10;
+    drain();
+  endtask
+
+  // R8: a read walk caches read-only, a later write misses and rewrites the same way.
+  task automatic case_read_then_write();
+    bit [47:0] page_a;
+    bit [47:0] page_b;
+    int id;
+    note("R8: read then write to one page");
+    page_a = make_va(26'h0E8_0000, 1, 100, 12'h010);
+    page_b = make_va(26'h0E8_0001, 1, 100, 12'h020);
+    id = submit(1, PASID_A, page_a, 1'b0, EXPECT_MISS);
+    wait_answer(id);
+    id = submit(1, PASID_A, page_b, 1'b0, EXPECT_MISS);
+    wait_answer(id);
+    id = submit(2, PASID_A, page_a, 1'b0, EXPECT_HIT);
+    wait_answer(id);
+    if (model.log[id].perm != 2'b01)
+      fail("read hit after a read walk is not read-only");
+    miss_order.push_back('{PASID_A, page_a[47:12]});
+    id = submit(1, PASID_A, page_a | 48'h8, 1'b1, EXPECT_MISS);
+    wait_answer(id);
+    if (model.log[id].perm != 2'b11)
+      fail("write walk answer lacks write permission");
+    if (miss_order.size() != 0)
+      fail("write to a read-only entry sent no miss");
+    miss_order.delete();
+    wait_core(20);
+    id = submit(3, PASID_A, page_a, 1'b1, EXPECT_HIT);
+    wait_answer(id);
+    id = submit(0, PASID_A, page_a, 1'b0, EXPECT_HIT);
+    wait_answer(id);
+    if (model.log[id].perm != 2'b11)
+      fail("read hit after the write walk is not read-write");
+    id = submit(0, PASID_A, page_b, 1'b0, EXPECT_HIT);
+    wait_answer(id);
+    drain();
+  endtask
+
+  // Two misses on one page: two fills, and the way keeps the one written last.
+  task automatic case_same_page_twice();
+    bit [47:0] va;
+    bit [63:0] key;
+    int first;
+    int second;
+    int id;
+    note("two misses on one page");
+    for (int order = 0; order < 2; order++) begin
+      va = make_va(26'h0E9_0000 + 26'(order), 2, 140 + order, 12'h000);
+      key = model.key_of(PASID_A, va[47:12]);
+      hold_key[key] = 1'b1;
+      first = submit(0, PASID_A, va, order == 1, EXPECT_MISS);
+      second = submit(1, PASID_A, va | 48'h8, order == 0, EXPECT_MISS);
+      while (waiting_fills(key) < 2)
+        wait_core(1);
+      release_miss(PASID_A, va[47:12], order == 1);
+      wait_answer(first);
+      wait_core(20);
+      release_miss(PASID_A, va[47:12], order == 0);
+      wait_answer(second);
+      hold_key.delete(key);
+      wait_core(HIT_AFTER_FILL + 4);
+
+      // check that the second fill's permission is the one cached
+      id = submit(2, PASID_A, va | 48'h10, 1'b0, EXPECT_HIT);
+      wait_answer(id);
+      if (model.log[id].perm != (order == 0 ? 2'b11 : 2'b01))
+        fail($sformatf("read after two fills of one page has perm %02b, the last fill gave %02b", model.log[id].perm,
+                       order == 0 ? 2'b11 : 2'b01));
+      id = submit(3, PASID_A, va | 48'h18, 1'b1, order == 0 ? EXPECT_HIT : EXPECT_MISS);
+      wait_answer(id);
+    end
+    drain();
+  endtask
+
+  function automatic int waiting_fills(bit [63:0] key);
+    int found;
+    found = 0;
+    foreach (fill_pending[i])
+      if (fill_pending[i].key == key)
+        found++;
+    return found;
+  endfunction
+
+  task automatic release_miss(bit [19:0] pasid, bit [35:0] vpn, bit write);
+    foreach (fill_pending[i])
+      if (model.misses[fill_pending[i].tag].pasid == pasid && model.misses[fill_pending[i].tag].vpn == vpn
+          && model.misses[fill_pending[i].tag].write == write)
+        fill_pending[i].held = 1'b0;
+  endtask
+
+  // R12: a request on a slot that holds a descriptor is a fault and leaves the descriptor alone.
+  task automatic case_slot_in_flight();
+    bit [47:0] va;
+    bit [47:0] other;
+    int holder;
+    int id;
+    int handle;
+    note("R12: request on a slot still in flight");
+    va = make_va(26'h0EC_0000, 2, 5, 12'h000);
+    other = make_va(26'h0EC_0001, 3, 6, 12'h000);
+    holder = submit(1, PASID_A, va, 1'b0, EXPECT_MISS, 5, HOLD_MANUAL);
+    wait_answer(holder);
+    id = submit(1, PASID_A, other, 1'b0, EXPECT_FAULT, 5, HOLD_MANUAL);
+    wait_answer(id);
+    id = submit(1, PASID_B, va, 1'b1, EXPECT_FAULT, 5, HOLD_MANUAL);
+    wait_answer(id);
+    handle = invalidate(1'b1, PASID_A, va[47:12], 10'd0);
+    wait_core(300);
+    check_not_completed(handle, "slot 5 still holds the translation");
+    retire_request(holder);
+    wait_complete(handle, 600);
+
+    note("R12: retire and request on one slot in one cycle");
+    holder = submit(2, PASID_A, other, 1'b0, EXPECT_MISS, 6, HOLD_MANUAL);
+    wait_answer(holder);
+    begin
+      dma_request_t request;
+      request = new_request(PASID_A, other | 48'h3, 1'b0, EXPECT_HIT);
+      request.slot = 6;
+      request.retire_with = 1'b1;
+      model.log[request.id].port = 2;
+      port_queue[2].push_back(request);
+      wait_answer(request.id);
+    end
+    drain();
+  endtask
+
+  task automatic case_stray_retires();
+    int id;
+    note("R12: stray retires are counted");
+    retire_slot(0, 17);
+    retire_slot(1, 127);
+    retire_slot(3, 0);
+    wait_core(4);
+    id = submit(2, PASID_A, make_va(26'h0ED_0000, 0, 7, 12'h000), 1'b0, EXPECT_MISS, 40, HOLD_MANUAL);
+    wait_answer(id);
+    retire_request(id);
+    wait_core(4);
+    retire_slot(2, 40);
+    wait_core(10);
+    drain();
+    wait_core(20);
+    counters_check();
+  endtask
+
+  // R12: fault fills answer but are never cached.
+  task automatic case_fault_fills();
+    bit [47:0] va;
+    bit [47:0] ro;
+    int id;
+    note("R12: fault fills are not cached");
+    va = make_va(26'h0EF_0000, 1, 44, 12'h100);
+    model.unmapped[model.key_of(PASID_A, va[47:12])] = 1'b1;
+    id = submit(0, PASID_A, va, 1'b0, EXPECT_FAULT);
+    wait_answer(id);
+    id = submit(1, PASID_A, va, 1'b1, EXPECT_FAULT);
+    wait_answer(id);
+    model.unmapped.delete(model.key_of(PASID_A, va[47:12]));
+    wait_core(10);
+    id = submit(2, PASID_A, va, 1'b0, EXPECT_MISS);
+    wait_answer(id);
+
+    ro = make_va(26'h0EF_0001, 2, 45, 12'h200);
+    model.read_only[model.key_of(PASID_A, ro[47:12])] = 1'b1;
+    id = submit(3, PASID_A, ro, 1'b1, EXPECT_FAULT);
+    wait_answer(id);
+    id = submit(3, PASID_A, ro, 1'b0, EXPECT_MISS);
+    wait_answer(id);
+    id = submit(0, PASID_A, ro, 1'b0, EXPECT_HIT);
+    wait_answer(id);
+    id = submit(0, PASID_A, ro, 1'b1, EXPECT_FAULT);
+    wait_answer(id);
+    drain();
+  endtask
+
+  task automatic case_stray_fill();
+    note("R12: fill with no miss outstanding is ignored");
+    for (int tag = 0; tag < 3; tag++)
+      stray_fills.push_back(fill_word(5'(tag * 11), 1'b0, 1'b0, 2'b11, 4'h5, 40'h12_3456_789A));
+    wait_core(40);
+    drain();
+    wait_core(20);
+    counters_check();
+  endtask
+
+  // R12: retires that land during the descriptor scan must not leak a count.
+  task automatic case_retire_during_scan();
+    bit [47:0] va;
+    int ids[PORTS][$];
+    int handle;
+    int slot;
+    note("R12: retires during the descriptor scan");
+    va = make_va(26'h0F5_0000, 3, 12, 12'h000);
+    for (int shift = 0; shift < 16; shift += 2) begin
+      for (int p = 0; p < PORTS; p++) begin
+        ids[p].delete();
+        for (int j = 0; j < 8; j++) begin
+          slot = 16 * j + 4 * p + (shift % 4);
+          ids[p].push_back(submit(p, PASID_A, va | 48'(j), 1'b0, EXPECT_ANY, slot, HOLD_MANUAL));
+        end
+      end
+      for (int p = 0; p < PORTS; p++)
+        foreach (ids[p][j])
+          wait_answer(ids[p][j]);
+      handle = invalidate(1'b1, PASID_A, va[47:12], 10'd0);
+
+      // retire slot s about s cycles into the scan, shifted a little each round
+      for (int t = 0; t < 140; t++) begin
+        @(negedge clk_core);
+        for (int p = 0; p < PORTS; p++)
+          foreach (ids[p][j])
+            if (slot_of(ids[p][j]) + shift == t)
+              retire_request(ids[p][j]);
+      end
+      for (int p = 0; p < PORTS; p++)
+        foreach (ids[p][j])
+          if (slot_of(ids[p][j]) >= 0)
+            retire_request(ids[p][j]);
+      wait_complete(handle, 800);
+    end
+    drain();
+  endtask
+
+  // R12: no request is taken on the edge at which the core reset is asserted.
+  task automatic case_reset_edge();
+    int ids[PORTS];
+    note("R12: requests held across the edge at which reset is asserted");
+    for (int trial = 0; trial < 3; trial++) begin
+      core_ready_check();
+      load_pasid(ENTRY_A, PASID_A);
+      @(negedge clk_core);
+      for (int p = 0; p < PORTS; p++)
+        ids[p] = submit(p, PASID_A, make_va(26'h0F9_0000 + 26'(trial * 4 + p), p, 3, 12'h000), 1'b0, EXPECT_ANY);
+      @(posedge clk_core);
+
+      // assert a quarter period before the edge that would take the requests
+      #(core_period * 0.75);
+      core_reset_begin();
+      #(reset_ns);
+      rst_core_n = 1'b1;
+      core_rise_hclk = hclk_cycle;
+      for (int p = 0; p < PORTS; p++)
+        wait_answer(ids[p]);
+      for (int p = 0; p < PORTS; p++)
+        if (model.log[ids[p]].perm != 2'b00)
+          fail($sformatf("port %0d request after a core reset was translated, expected a fault", p));
+      wait_core(10);
+    end
+    wait_core(20);
+    counters_check();
+  endtask
+
+  // resets: each domain alone and both, mid-traffic and across a crossing transfer
+
+  task automatic test_resets();
+    int id;
+    int handle;
+    note("power-up reset of both domains at the minimum length, every port used in its first cycle");
+    fork
+      reset_both();
+      begin
+        @(posedge hresetn);
+        reg_check(REG_ID, ID_VALUE);
+      end
+      begin
+        @(posedge rst_core_n);
+        id = submit(0, PASID_A, make_va(26'h0A0_0000, 0, 1, 12'h000), 1'b0, EXPECT_FAULT, -1, HOLD_MANUAL,
+                    HIT_LATENCY);
+        handle = invalidate(1'b0, PASID_NONE);
+        stray_fills.push_back(fill_word(5'd3, 1'b0, 1'b0, 2'b01, 4'h0, 40'h00_0000_1000));
+      end
+    join
+    wait_answer(id);
+    wait_complete(handle, 100);
+    if (edges_between(inv_accept_cycle[handle], inv_done_cycle[handle]) > NO_ENTRY_LIMIT)
+      fail($sformatf("invalidation without an entry completed in %0d cycles, bound %0d",
+                     edges_between(inv_accept_cycle[handle], inv_done_cycle[handle]), NO_ENTRY_LIMIT));
+    wait_core(20);
+    core_ready_check();
+    fill_latency = 8;
+    hold_min = 2;
+    hold_max = 60;
+    load_pasid(ENTRY_A, PASID_A);
+    load_pasid(ENTRY_B, PASID_B);
+
+    mid_traffic_reset(0);
+    mid_traffic_reset(1);
+    mid_traffic_reset(2);
+    crossing_resets(0);
+    crossing_resets(1);
+    crossing_resets(2);
+    drain();
+    wait_core(20);
+    counters_check();
+  endtask
+
+  // Core registers answer ERROR only until the hclk side has seen the core leave reset.
+  task automatic core_ready_check();
+    ahb_result_t result;
+    int tries;
+    tries = 0;
+    do begin
+      ahb_transfer(1'b0, REG_CONTROL, '0, 3'd2, 1'b1, result);
+      tries++;
+      if (result.error && result.start_hclk > core_rise_hclk + STATUS_RELEASE_LIMIT)
+        fail($sformatf("CONTROL answered ERROR %0d hclk edges after the core reset ended, limit %0d",
+                       result.start_hclk - core_rise_hclk, STATUS_RELEASE_LIMIT));
+    end while (result.error && tries < 20);
+    if (!result.error && result.rdata != 32'h1)
+      fail($sformatf("CONTROL reads %08h after a core reset, expected 1", result.rdata));
+    reg_check(REG_STATUS, 32'h0);
+  endtask
+
+  // While the core is held in reset the hclk side reports it and refuses core registers.
+  task automatic in_reset_check();
+    @(negedge rst_core_n);
+    wait_hclk(STATUS_ASSERT_LIMIT);
+    reg_check(REG_STATUS, 32'h1);
+    reg_check(REG_CONTROL, 32'h0, '1, 1'b1);
+    reg_check(REG_COUNTERS + 4 * CNT_HITS, 32'h0, '1, 1'b1);
+    reg_check(REG_ID, ID_VALUE);
+  endtask
+
+  // Retire a few slots answered before the core reset, which now count as stray.
+  task automatic retire_old_slots();
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < held_at_reset[p].size() && i < 3; i++)
+        retire_slot(p, held_at_reset[p][i]);
+    wait_core(8);
+  endtask
+
+  task automatic start_random_traffic(int rate);
+    random_pasids = '{PASID_A, PASID_B};
+    random_pages.delete();
+    for (int i = 0; i < 32; i++)
+      random_pages.push_back(make_va(26'h0B7_0000 + 26'(i % 12), i % 4, 8 * (i % 5), 12'h000));
+    random_rate = rate;
+    for (int p = 0; p < PORTS; p++)
+      traffic[p] = TRAFFIC_RANDOM;
+  endtask
+
+  task automatic stop_traffic();
+    for (int p = 0; p < PORTS; p++)
+      traffic[p] = TRAFFIC_NONE;
+  endtask
+
+  // kind 0: core alone, 1: hclk alone, 2: both
+  task automatic mid_traffic_reset(int kind);
+    int handle;
+    bit [31:0] data;
+    bit error;
+    string names[3];
+    names = '{"core reset alone", "hclk reset alone", "both resets"};
+    note($sformatf("%s in mid-traffic", names[kind]));
+    start_random_traffic(50);
+    wait_core(rng.between(200, 400));
+    handle = invalidate(1'b1, PASID_B, random_pages[1][47:12], 10'd2);
+    wait_core(rng.between(1, 30));
+    fork
+      begin
+        if (kind == 0)
+          reset_core();
+        else if (kind == 1)
+          reset_hclk();
+        else
+          reset_both();
+      end
+      begin
+        // queue accesses while the resets are held, so they start in the first cycle allowed
+        if (kind != 0) begin
+          @(posedge hresetn);
+          reg_check(REG_ID, ID_VALUE);
+        end else begin
+          in_reset_check();
+        end
+      end
+    join
+    if (kind != 1) begin
+      stop_traffic();
+      wait_requests_idle();
+      core_ready_check();
+      retire_old_slots();
+      for (int i = 0; i < CONTEXTS; i++)
+        if (i == ENTRY_A || i == ENTRY_B)
+          dir_check(i);
+      counters_check();
+      load_pasid(ENTRY_A, PASID_A);
+      load_pasid(ENTRY_B, PASID_B);
+      start_random_traffic(50);
+    end else begin
+      ahb_read(REG_STATUS, data, error);
+      if (error || data != 32'h0)
+        fail("STATUS after an hclk reset alone is not 0");
+      for (int i = 0; i < COUNTERS; i++)
+        counter_check_live(i);
+    end
+    wait_core(300);
+    stop_traffic();
+    drain();
+    wait_core(10);
+    counters_check();
+  endtask
+
+  // Assert a reset in every core cycle of a directory write on its way into the core domain.
+  task automatic crossing_resets(int kind);
+    ahb_result_t result;
+    bit [31:0] old_word;
+    bit [31:0] new_word;
+    bit [31:0] data;
+    bit [31:0] mask;
+    bit error;
+    int length;
+    int entry;
+    string names[3];
+    names = '{"core reset alone", "hclk reset alone", "both resets"};
+
+    // time one directory write in core cycles
+    entry = 10;
+    load_pasid(entry, 20'h0_1010, 1'b0);
+    begin
+      longint start;
+      start = cycle;
+      dir_set(entry, dir_word(20'h0_1010, 1'b1, 1'b1));
+      length = int'(cycle - start) + 4;
+    end
+    note($sformatf("%s in each of %0d cycles of a directory write", names[kind], length));
+
+    for (int offset = 0; offset < length; offset++) begin
+      old_word = model.dir_expected(entry, mask);
+      new_word = dir_word(20'h0_1010 + 20'(offset + 1), 1'b1, offset % 2 == 1);
+      if (!model.dir[entry].valid)
+        new_word = dir_word(20'h0_2020 + 20'(offset), 1'b1, 1'b0);
+      fork
+        begin
+          ahb_transfer(1'b1, REG_DIR + 32'(4 * entry), new_word, 3'd2, 1'b1, result);
+        end
+        begin
+          wait_core(offset);
+          if (kind == 0)
+            reset_core();
+          else if (kind == 1)
+            reset_hclk();
+          else
+            reset_both();
+        end
+      join
+
+      // access first after the reset, then read the outcome of the write
+      if (kind != 0)
+        reg_check(REG_ID, ID_VALUE);
+      if (kind != 1)
+        core_ready_check();
+      ahb_read(REG_DIR + 32'(4 * entry), data, error);
+      if (error)
+        fail($sformatf("DIR[%0d] read answered ERROR after the reset", entry));
+      else if (kind != 1) begin
+        if (data[27:24] != 4'b0100)
+          fail($sformatf("DIR[%0d] reads %08h after a core reset, expected VALID 0 ENABLE 0 CLEAN 1 LARGE 0",
+                         entry, data));
+      end else if (!result.aborted && !result.error && data != new_word && data != (new_word | 32'h0400_0000)) begin
+        fail($sformatf("DIR[%0d] reads %08h after an OKAY write of %08h", entry, data, new_word));
+      end else if (((data ^ old_word) & 32'h03FF_FFFF) != 0 && ((data ^ new_word) & 32'h03FF_FFFF) != 0) begin
+        fail($sformatf("DIR[%0d] reads %08h, neither the old %08h nor the new %08h", entry, data, old_word,
+                       new_word));
+      end
+      model.dir_force(entry, data, cycle);
+
+      // write a neighbour, then check the entry again, since nothing may be replayed
+      dir_set(entry + 1, dir_word(20'h0_3000 + 20'(offset), 1'b1, 1'b0));
+      wait_core(12);
+      reg_check(REG_DIR + 32'(4 * entry), data);
+      dir_check(entry + 1);
+    end
+    if (kind != 1) begin
+      load_pasid(ENTRY_A, PASID_A);
+      load_pasid(ENTRY_B, PASID_B);
+    end
+    begin
+      int id;
+      id = submit(1, PASID_A, make_va(26'h0A0_1000, 1, 2, 12'h000), 1'b0, EXPECT_ANY);
+      wait_answer(id);
+    end
+    drain();
+  endtask
+
+  // random: everything at once, checked by the model
+
+  task automatic test_random();
+    int pick;
+    bit [47:0] va;
+    bit [63:0] key;
+    start_run();
+    load_pasid(ENTRY_A, PASID_A);
+    load_pasid(ENTRY_B, PASID_B);
+    load_pasid(ENTRY_C, PASID_C);
+    load_pasid(ENTRY_D, PASID_D);
+
+    random_pasids = '{PASID_A, PASID_B, PASID_C, PASID_D, PASID_NONE};
+    random_pages.delete();
+    for (int i = 0; i < 48; i++)
+      random_pages.push_back(make_va(26'h0B0_0000 + 26'((i % 16) * 3), i % 4, 64 * (i % 3) + (i / 12),
+                                     12'h000));
+    for (int i = 0; i < 6; i++)
+      random_pages.push_back({27'h000_0C40 + 27'(i % 2), 9'(37 * i), 12'h000});
+    model.large_region[region_key(PASID_C, random_pages[48][47:12])] = 1'b1;
+    model.large_region[region_key(PASID_C, random_pages[49][47:12])] = 1'b1;
+    model.large_region[region_key(PASID_B, random_pages[48][47:12])] = 1'b1;
+    model.unmapped[model.key_of(PASID_A, random_pages[7][47:12])] = 1'b1;
+    model.read_only[model.key_of(PASID_D, random_pages[9][47:12])] = 1'b1;
+
+    fill_latency = 5;
+    fill_jitter = 120;
+    fill_any_order = 1'b1;
+    miss_ready_percent = 80;
+    hold_min = 1;
+    hold_max = 150;
+    random_write_percent = 30;
+    random_rate = 70;
+    for (int p = 0; p < PORTS; p++)
+      traffic[p] = TRAFFIC_RANDOM;
+
+    for (int step = 0; step < 40; step++) begin
+      wait_core(rng.between(40, 200));
+      pick = rng.below(100);
+      if (pick < 45) begin
+        va = random_pages[rng.below(random_pages.size())];
+        void'(invalidate(1'b1, random_pasids[rng.below(4)], va[47:12], 10'(rng.below(12))));
+      end else if (pick < 60) begin
+        void'(invalidate(1'b0, random_pasids[rng.below(5)]));
+      end else if (pick < 65) begin
+        va = random_pages[rng.below(random_pages.size())];
+        void'(invalidate(1'b1, random_pasids[rng.below(4)], va[47:12], 10'(rng.between(300, 1023))));
+      end else if (pick < 75) begin
+        // unmap or remap a page, then invalidate it
+        va = random_pages[rng.below(random_pages.size())];
+        key = model.key_of(PASID_B, va[47:12]);
+        if (model.unmapped.exists(key))
+          model.unmapped.delete(key);
+        else
+          model.unmapped[key] = 1'b1;
+        void'(invalidate(1'b1, PASID_B, va[47:12], 10'd0));
+      end else if (pick < 82) begin
+        // disable and enable again a context around some traffic
+        dir_set(ENTRY_D, dir_word(PASID_D, 1'b1, 1'b0));
+        wait_core(rng.between(10, 80));
+        dir_set(ENTRY_D, dir_word(PASID_D, 1'b1, 1'b1));
+      end else if (pick < 88) begin
+        // map a page that faulted, which needs no invalidation
+        model.unmapped.delete(model.key_of(PASID_A, random_pages[7][47:12]));
+      end else if (pick < 94) begin
+        reg_check(REG_STATUS, 32'h0);
+        counter_check_live(rng.below(COUNTERS));
+        counter_check_live(rng.below(COUNTERS));
+      end else begin
+        random_rate = rng.between(20, 100);
+      end
+      if (step % 10 == 9)
+        note($sformatf("step %0d, %0d translations, %0d invalidations done", step + 1, translations(),
+                       model.counts[CNT_INVALIDATIONS]));
+    end
+    drain(10000);
+    wait_core(20);
+    counters_check();
+    for (int i = 0; i < CONTEXTS; i++)
+      if (i == ENTRY_A || i == ENTRY_B || i == ENTRY_C || i == ENTRY_D)
+        dir_check(i);
+  endtask
+
+
+  task automatic run_test();
+    case (test_name)
+      "smoke": test_smoke();
+      "distinct": test_distinct();
+      "workload": test_workload();
+      "sweep": test_sweep();
+      "virus": test_virus();
+      "invalidate": test_invalidate();
+      "directory": test_directory();
+      "resets": test_resets();
+      "errors": test_errors();
+      "random": test_random();
+      default: abort_run($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
