@@ -41,7 +41,7 @@ Each translation in the models carries a cover status that the block cannot see.
    * - Order
      - Each completion is for the oldest invalidation that the host has outstanding.
    * - Deadlock
-     - Every invalidation completes and every request is answered once the DMA engines retire what they hold and the host returns every fill.
+     - Every invalidation completes and every request is answered once the DMA engines retire what they hold and the host returns every fill. A descriptor exists only for a slot that is held or being answered.
    * - Counting
      - The count of each invalidation equals the descriptors and miss entries charged to it, and nothing is charged to a free queue entry.
 
@@ -49,12 +49,12 @@ A message that its receiver does not expect is an error: a response for a slot w
 
 The host walks a miss in the cycle it takes it. This is the worst case, because every invalidation sent afterwards then covers the fill.
 
-Deadlock is checked differently in the two models. The message model uses rumur's liveness check (every state can reach one with no invalidation outstanding). In the pipeline model that check runs for hours, so a rule simulates up to 32 cycles from every reachable state with the DMA engines retiring the lowest held slot each cycle and the host returning the first walked fill, and requires the block to empty. Livelock is caught too, because the block must empty within the bound. Only that one drain schedule is checked for progress.
+Deadlock is checked differently in the two models. The message model uses rumur's liveness check (every state can reach one with no invalidation outstanding). In the pipeline model that check took over nine minutes after the search, beyond the five minutes a model may run. A rule there simulates up to 32 cycles from every reachable state, with the DMA engines retiring the lowest held slot each cycle, the host returning the first walked fill and walking new misses as 4 KB pages, and requires the block to empty. Livelock is caught too, because the block must empty within the bound. Only that one drain schedule is checked for progress.
 
 The message model
 -----------------
 
-The message model holds the DMA engines, the host and an abstract block. Each arrow of the protocol is one rule, and rules fire in any order.
+The message model holds the DMA engines, the host and an abstract block. Each message and each internal step of the block is one rule, and rules fire in any order.
 
 .. list-table::
    :header-rows: 1
@@ -109,12 +109,12 @@ The pipeline model is one synchronous rule per cycle. Its parameters are the por
    * - Invalidation queue
      - Two entries. One sweep or probe and one scan at a time, oldest first. The scan reads one slot a cycle and updates the count in the next.
 
-The pipeline model leaves out the following. S0, S1, S2 and S3 are folded into the issue queue and the issue cycle, and S7 into the allocation edge, so retires can come two cycles earlier than in the RTL. There is one port, so the crossbar and bank arbiters are not in it (the throughput model covers them). A PASID-wide sweep takes one cycle instead of 256 and a scan two slots instead of 128. The directory has one enabled PASID, and the message model covers directory writes. The only faults are fault fills. Write permission misses are not modeled. The host takes a miss at once and the block accepts an invalidation at once. When the scan reads a slot in the cycle a hit allocation writes it, the model takes the old word as matching nothing, which is the case that counts least.
+The pipeline model leaves out the following. S0, S1, S2 and S3 are folded into the issue queue and the issue cycle, and S7 into the allocation edge, so retires can come up to two cycles earlier than in the RTL. There is one port, so the crossbar and bank arbiters are not in it (the throughput model covers them). A PASID-wide sweep takes one cycle instead of 256 and a scan two slots instead of 128. The directory has one enabled PASID, and the message model covers directory writes. The only faults are fault fills. Write permission misses are not modeled. The host takes a miss at once and the block accepts an invalidation at once. When the scan reads a slot in the cycle a hit allocation writes it, the model takes the old word as matching nothing, which is the case that counts least.
 
 Results
 -------
 
-Both models pass with every ``FLAW_`` switch false. The figures are from four threads on this project's build machine. The pipeline state is twice the size it needs to be because it carries its start-of-cycle copy.
+Both models pass with every ``FLAW_`` switch false. The figures are from four threads on this project's build machine. A pipeline state takes 524 bits, half of them the start-of-cycle copy, which is undefined between cycles and so adds no states.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +158,7 @@ Each rule below is one the models needed in order to pass. Where the design revi
      - R2, second review case 4
      - ``FLAW_R2``, ``FLAW_OLDEST_OUTSTANDING``
    * - New. A miss allocated while a matching invalidation is active, including the cycle of its acceptance, is marked stale and counted like one outstanding at acceptance.
-     - Otherwise a PASID-wide invalidation of a disabled context completes while that fill's descriptor is in flight, the entry is marked clean, and the old PASID loses its entry.
+     - Otherwise a PASID-wide invalidation of a disabled context completes while that fill's descriptor is in flight and marks the entry clean. A later invalidation of the old PASID then finds no entry and completes at once.
      - ``FLAW_ACTIVE_MISS``, ``FLAW_ACTIVE_MISS_UNCOUNTED``
    * - New. Disabling a context marks every lookup of that context already past the directory search, and a marked lookup is answered with a fault when it issues.
      - An ENABLE check at issue alone lets a lookup wait behind the miss credit while the entry is cleaned, given another PASID and enabled again.
@@ -196,7 +196,7 @@ The models also fix some details that the specification states as they are: a sw
 Counterexamples
 ---------------
 
-Each switch gives one counterexample. The traces below are the shortest ones, from ``make -C model -j4 flaws THREADS=1``. Page X1 is the second page of the region, in bank 1. Directed testbench cases for each are kept with the testbench.
+Each switch gives one counterexample. The traces below are the shortest ones, from ``make -C model -j4 flaws THREADS=1``. Page X1 is the second page of the region, in bank 1. Each counterexample is also a directed case of the testbench.
 
 .. list-table::
    :header-rows: 1

@@ -13,7 +13,10 @@ TRACES := $(MESSAGE_FLAWS:%=$(BUILD)/messages_%.trace) \
 
 .PHONY: all messages pipeline flaws throughput clean
 
-all: messages pipeline
+# run the verifiers one after the other, each with its own threads
+all:
+	@$(MAKE) --no-print-directory messages
+	@$(MAKE) --no-print-directory pipeline
 
 $(BUILD):
 	mkdir -p $@

@@ -44,6 +44,9 @@ type
     id : inv_t;
   end;
 
+  -- A translation carries the page and size it was walked for, and the
+  -- invalidation that first made it stale at the host.  It becomes DONE when
+  -- that invalidation completes, and must then be nowhere but in a dropped fill.
   translation_t : record
     page : page_t;
     size : size_t;
@@ -681,7 +684,7 @@ begin
         undefine now.pending.page;
         undefine now.pending.size;
       end;
-      assert "input.fill answer waits for its reserved cycle" was.answer.valid;
+      assert "fill answer waits for its reserved cycle" was.answer.valid;
       answer(was.answer.slot, was.answer.fault, was.answer.data);
       now.answer.valid := false;
       undefine now.answer.hole;
@@ -715,7 +718,6 @@ begin
         now.miss[t].owner := miss_owner(a.page);
         charge(now.miss[t].owner);
       end;
-    else
     end;
   end;
 

@@ -83,7 +83,7 @@ module iotlb_inflight (
     // Descriptor flags
     reg [127:0] descriptor_valid;
     reg [127:0] descriptor_counted;
-    reg [383:0] descriptor_index;
+    wire [383:0] descriptor_index;
 
     // Retire register
     reg         retire_q;
@@ -384,13 +384,26 @@ module iotlb_inflight (
                 end
             end
 
-            always @(posedge clk) begin
-                if (written) begin
-                    descriptor_index[3*k +: 3] <= write_counted ? write_index : scan_target;
-                end else if (scanned) begin
-                    descriptor_index[3*k +: 3] <= scan_target;
+            // Clock the slot's invalidation index only when it changes
+            wire       index_clock;
+            reg  [2:0] index;
+
+            iotlb_clock_gate index_gate (
+                .clk         (clk),
+                .enable      (written | scanned),
+                .test_enable (scan_en),
+                .gated_clock (index_clock)
+            );
+
+            always @(posedge index_clock) begin
+                if (written & write_counted) begin
+                    index <= write_index;
+                end else begin
+                    index <= scan_target;
                 end
             end
+
+            assign descriptor_index[3*k +: 3] = index;
         end
     endgenerate
 

@@ -5,6 +5,7 @@ module iotlb_inv_seq #(
 ) (
     input  wire                clk,
     input  wire                reset,
+    input  wire                port_reset,
     input  wire                scan_en,
 
     // host invalidation and completion
@@ -98,6 +99,13 @@ module iotlb_inv_seq #(
     reg [9:0]   in_pages;
     reg [7:0]   in_id;
 
+    // Directory answer
+    reg         looked_up;
+    reg         search_found;
+    reg [6:0]   search_context;
+    reg         search_large;
+    reg         search_disabled;
+
     // Queue
     reg [7:0]   entry_valid;
     reg [7:0]   entry_found;
@@ -151,7 +159,7 @@ module iotlb_inv_seq #(
     reg [6:0]   clean_context_q;
 
     // Take an invalidation into the input register, then leave a cycle free
-    wire in_transfer = host_inv_valid & in_ready & ~reset;
+    wire in_transfer = host_inv_valid & in_ready & ~port_reset;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -161,15 +169,39 @@ module iotlb_inv_seq #(
         end
     end
 
-    // Capture the port with a plain enable, like its valid flag, so that a testbench that
-    // moves the port right at the clock edge sees both taken at the same edge
+    wire in_clock;
+    iotlb_clock_gate in_gate (
+        .clk         (clk),
+        .enable      (in_transfer),
+        .test_enable (scan_en),
+        .gated_clock (in_clock)
+    );
+
+    always @(posedge in_clock) begin
+        in_range <= host_inv_range;
+        in_pasid <= host_inv_pasid;
+        in_vpn <= host_inv_vpn;
+        in_pages <= host_inv_pages;
+        in_id <= host_inv_id;
+    end
+
+    // Register the directory's answer. The search spans the whole directory, so the queue
+    // entry and both engines start a cycle later, from flops. The input register holds still
+    // for that cycle, because a transfer is always followed by a free cycle.
     always @(posedge clk) begin
-        if (in_transfer) begin
-            in_range <= host_inv_range;
-            in_pasid <= host_inv_pasid;
-            in_vpn <= host_inv_vpn;
-            in_pages <= host_inv_pages;
-            in_id <= host_inv_id;
+        if (reset) begin
+            looked_up <= 1'b0;
+        end else begin
+            looked_up <= in_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (in_valid) begin
+            search_found <= dir_found;
+            search_context <= dir_context;
+            search_large <= dir_large;
+            search_disabled <= ~dir_enable;
         end
     end
 
@@ -185,17 +217,17 @@ module iotlb_inv_seq #(
     wire [35:0] wide_last = {range_end[35:9], 9'h1FF};
 
     // Choose the form that the context's LARGE flag asks for
-    wire        take_found = in_valid & dir_found;
+    wire        take_found = looked_up & search_found;
     wire        new_wide = ~in_range;
-    wire [35:0] new_first = new_wide ? 36'd0 : (dir_large ? wide_first : in_vpn);
-    wire [35:0] new_last = new_wide ? {36{1'b1}} : (dir_large ? wide_last : range_end);
-    wire        new_sweep = new_wide | (dir_large ? wide_sweep : plain_sweep);
-    wire [8:0]  new_remaining = dir_large ? {region_count, 7'h7F} : quad_count;
-    wire [3:0]  new_first_mask = dir_large ? 4'hF : (4'hF << in_vpn[1:0]);
-    wire [3:0]  new_last_mask = dir_large ? 4'hF : (4'hF >> (2'd3 - range_end[1:0]));
+    wire [35:0] new_first = new_wide ? 36'd0 : (search_large ? wide_first : in_vpn);
+    wire [35:0] new_last = new_wide ? {36{1'b1}} : (search_large ? wide_last : range_end);
+    wire        new_sweep = new_wide | (search_large ? wide_sweep : plain_sweep);
+    wire [8:0]  new_remaining = search_large ? {region_count, 7'h7F} : quad_count;
+    wire [3:0]  new_first_mask = search_large ? 4'hF : (4'hF << in_vpn[1:0]);
+    wire [3:0]  new_last_mask = search_large ? 4'hF : (4'hF >> (2'd3 - range_end[1:0]));
 
     // Write the queue entry
-    wire [7:0] write_onehot = {8{in_valid}} & (8'd1 << tail);
+    wire [7:0] write_onehot = {8{looked_up}} & (8'd1 << tail);
 
     generate
         for (e = 0; e < 8; e = e + 1) begin : entry
@@ -215,7 +247,7 @@ module iotlb_inv_seq #(
             reg        sweep;
             always @(posedge entry_clock) begin
                 id <= in_id;
-                context_id <= dir_context;
+                context_id <= search_context;
                 first <= new_first;
                 last <= new_last;
                 wide <= new_wide;
@@ -239,13 +271,13 @@ module iotlb_inv_seq #(
 
     // Start bank work in queue order, straight from the search when the engine is free
     wire work_idle = ~work_busy & ~work_draining;
-    wire work_from_input = work_idle & in_valid & (work_pointer == tail) & dir_found;
+    wire work_from_input = work_idle & looked_up & (work_pointer == tail) & search_found;
     wire work_from_queue = work_idle & entry_valid[work_pointer] & entry_found[work_pointer] & ~entry_worked[work_pointer];
     wire work_skip = work_idle & entry_valid[work_pointer] & entry_worked[work_pointer];
-    wire work_skip_input = work_idle & in_valid & (work_pointer == tail) & ~dir_found;
+    wire work_skip_input = work_idle & looked_up & (work_pointer == tail) & ~search_found;
     wire work_load = work_from_input | work_from_queue;
     wire load_sweep = work_from_input ? new_sweep : entry_sweep[work_pointer];
-    wire [6:0]  load_context = work_from_input ? dir_context : entry_context[7*work_pointer +: 7];
+    wire [6:0]  load_context = work_from_input ? search_context : entry_context[7*work_pointer +: 7];
     wire [33:0] load_group = work_from_input ? new_first[35:2] : work_first_stored[35:2];
     wire [3:0]  load_last_mask = work_from_input ? new_last_mask : (4'hF >> (2'd3 - work_last_stored[1:0]));
     wire [3:0]  load_first_mask = work_from_input ? new_first_mask : (4'hF << work_first_stored[1:0]);
@@ -311,10 +343,10 @@ module iotlb_inv_seq #(
     wire work_drained = work_draining & (work_tail == 2'd0);
 
     // Start scans in queue order, straight from the search when no scan runs
-    wire scan_from_input = ~scan_busy & in_valid & (scan_pointer == tail) & dir_found;
+    wire scan_from_input = ~scan_busy & looked_up & (scan_pointer == tail) & search_found;
     wire scan_from_queue = ~scan_busy & entry_valid[scan_pointer] & entry_found[scan_pointer] & ~entry_scanned[scan_pointer];
     wire scan_skip = ~scan_busy & entry_valid[scan_pointer] & entry_scanned[scan_pointer];
-    wire scan_skip_input = ~scan_busy & in_valid & (scan_pointer == tail) & ~dir_found;
+    wire scan_skip_input = ~scan_busy & looked_up & (scan_pointer == tail) & ~search_found;
     wire scan_load = scan_from_input | scan_from_queue;
     wire [3:0] scan_seen_next = scan_seen | scan_done;
     wire scan_finish = scan_busy & (&scan_seen_next);
@@ -353,7 +385,7 @@ module iotlb_inv_seq #(
     always @(posedge scan_clock) begin
         scan_entry <= scan_pointer;
         scan_wide_q <= scan_from_input ? new_wide : entry_wide[scan_pointer];
-        scan_context_q <= scan_from_input ? dir_context : entry_context[7*scan_pointer +: 7];
+        scan_context_q <= scan_from_input ? search_context : entry_context[7*scan_pointer +: 7];
         scan_first_q <= scan_from_input ? new_first : entry_first[36*scan_pointer +: 36];
         scan_last_q <= scan_from_input ? new_last : entry_last[36*scan_pointer +: 36];
     end
@@ -446,6 +478,9 @@ module iotlb_inv_seq #(
         end
     end
 
+    // Watch ENABLE also in the cycle between the search and the entry write
+    wire enabled_searched = enable_all[search_context];
+
     // Complete the oldest entry once nothing can still land on its count
     wire complete = entry_valid[head] & ~active[head] & ~scanning[head] & (entry_count[10*head +: 10] == 10'd0) & ~event_pending[head] & ~charged[head];
     wire [7:0] complete_onehot = {8{complete}} & (8'd1 << head);
@@ -465,12 +500,12 @@ module iotlb_inv_seq #(
             tail <= 3'd0;
         end else begin
             entry_valid <= (entry_valid | write_onehot) & ~complete_onehot;
-            entry_found <= (entry_found & ~write_onehot) | ({8{dir_found}} & write_onehot);
-            entry_worked <= (entry_worked & ~write_onehot) | ({8{~dir_found}} & write_onehot) | worked_now;
-            entry_scanned <= (entry_scanned & ~write_onehot) | ({8{~dir_found}} & write_onehot) | scanned_now;
-            entry_quiet <= ((entry_quiet & ~enabled_now) & ~write_onehot) | ({8{new_wide & dir_found & ~dir_enable}} & write_onehot);
+            entry_found <= (entry_found & ~write_onehot) | ({8{search_found}} & write_onehot);
+            entry_worked <= (entry_worked & ~write_onehot) | ({8{~search_found}} & write_onehot) | worked_now;
+            entry_scanned <= (entry_scanned & ~write_onehot) | ({8{~search_found}} & write_onehot) | scanned_now;
+            entry_quiet <= ((entry_quiet & ~enabled_now) & ~write_onehot) | ({8{new_wide & search_found & search_disabled & ~enabled_searched}} & write_onehot);
             head <= head + {2'd0, complete};
-            tail <= tail + {2'd0, in_valid};
+            tail <= tail + {2'd0, looked_up};
         end
     end
 
@@ -487,7 +522,7 @@ module iotlb_inv_seq #(
     endgenerate
 
     // Keep eight outstanding at most, with a free cycle after every transfer
-    wire [3:0] outstanding = {3'd0, entry_valid[0]} + {3'd0, entry_valid[1]} + {3'd0, entry_valid[2]} + {3'd0, entry_valid[3]} + {3'd0, entry_valid[4]} + {3'd0, entry_valid[5]} + {3'd0, entry_valid[6]} + {3'd0, entry_valid[7]} + {3'd0, in_valid};
+    wire [3:0] outstanding = {3'd0, entry_valid[0]} + {3'd0, entry_valid[1]} + {3'd0, entry_valid[2]} + {3'd0, entry_valid[3]} + {3'd0, entry_valid[4]} + {3'd0, entry_valid[5]} + {3'd0, entry_valid[6]} + {3'd0, entry_valid[7]} + {3'd0, in_valid} + {3'd0, looked_up};
     wire [3:0] outstanding_next = outstanding - {3'd0, complete};
 
     always @(posedge clk) begin
@@ -522,7 +557,7 @@ module iotlb_inv_seq #(
     always @(posedge accept_clock) begin
         accept_index_q <= tail;
         accept_wide_q <= new_wide;
-        accept_context_q <= dir_context;
+        accept_context_q <= search_context;
         accept_first_q <= new_first;
         accept_last_q <= new_last;
     end
@@ -532,8 +567,8 @@ module iotlb_inv_seq #(
         clean_context_q <= entry_context[7*head +: 7];
     end
 
-    assign host_inv_ready = in_ready & ~reset;
-    assign host_cmp_valid = cmp_valid_q & ~reset;
+    assign host_inv_ready = in_ready & ~port_reset;
+    assign host_cmp_valid = cmp_valid_q & ~port_reset;
     assign host_cmp_id = cmp_id_q;
     assign count_invalidation = cmp_valid_q;
 
@@ -548,7 +583,7 @@ module iotlb_inv_seq #(
     assign bank_inv_set = work_group[7:0];
     assign bank_inv_vpn = {work_group, 2'd3, work_group, 2'd2, work_group, 2'd1, work_group, 2'd0};
 
-    assign inv_busy = in_valid;
+    assign inv_busy = in_valid | looked_up;
     assign inv_head = head;
     assign inv_active = active;
     assign inv_scanning = scanning;

@@ -5,6 +5,7 @@ module iotlb_miss #(
 ) (
     input  wire         clk,
     input  wire         reset,
+    input  wire         port_reset,
     input  wire         scan_en,
 
     // miss allocation from the four banks
@@ -194,7 +195,7 @@ module iotlb_miss #(
     reg [2:0]   desc_index_q;
 
     // Miss order and miss port
-    reg [159:0] order_tag;
+    wire [159:0] order_tag;
     reg [5:0]   order_write;
     reg [5:0]   order_read;
     reg         miss_out_valid;
@@ -393,13 +394,13 @@ module iotlb_miss #(
     endgenerate
 
     // Fill input register
-    wire fill_in_transfer = host_fill_valid & fill_in_ready & ~reset;
+    wire fill_in_transfer = host_fill_valid & fill_in_ready & ~port_reset;
     wire fill_outstanding = entry_valid[fill_in_tag] & entry_sent[fill_in_tag] & ~entry_filled[fill_in_tag];
     wire fill_stray = fill_in_valid & ~fill_outstanding;
 
     // Read one entry a cycle: the fill's entry in its first cycle, else the next miss to send.
     // A fill that waits keeps its own copy of the fields.
-    wire [4:0]  order_head;
+    reg  [4:0]  order_head;
     wire        read_for_fill = fill_in_valid & fill_in_fresh;
     wire [4:0]  read_tag = read_for_fill ? fill_in_tag : order_head;
     wire [PAYLOAD-1:0] read_entry = entry_payload[PAYLOAD*read_tag +: PAYLOAD];
@@ -471,10 +472,9 @@ module iotlb_miss #(
     wire [31:0] moving = {32{fill_move}} & fill_tag_onehot;
 
     // Miss port
-    wire miss_transfer = miss_out_valid & host_miss_ready & ~reset;
+    wire miss_transfer = miss_out_valid & host_miss_ready & ~port_reset;
     wire order_empty = order_write == order_read;
     wire miss_load = ~order_empty & (~miss_out_valid | host_miss_ready) & ~read_for_fill;
-    assign order_head = order_tag[5*order_read[4:0] +: 5];
     wire [31:0] sent_now = {32{miss_transfer}} & (32'd1 << miss_out_tag);
 
     // Assemble the answer
@@ -537,17 +537,21 @@ module iotlb_miss #(
         end
     end
 
-    // Capture the fill word with a plain enable, like its valid flag, so that a testbench
-    // that moves the port right at the clock edge sees both taken at the same edge
-    always @(posedge clk) begin
-        if (fill_in_transfer) begin
-            fill_in_tag <= host_fill_data[4:0];
-            fill_in_fault <= host_fill_data[8] | (host_fill_data[11:10] == 2'b00);
-            fill_in_size <= host_fill_data[9];
-            fill_in_perm <= host_fill_data[11:10];
-            fill_in_attr <= host_fill_data[15:12];
-            fill_in_ppn <= host_fill_data[55:16];
-        end
+    wire fill_in_clock;
+    iotlb_clock_gate fill_in_gate (
+        .clk         (clk),
+        .enable      (fill_in_transfer),
+        .test_enable (scan_en),
+        .gated_clock (fill_in_clock)
+    );
+
+    always @(posedge fill_in_clock) begin
+        fill_in_tag <= host_fill_data[4:0];
+        fill_in_fault <= host_fill_data[8] | (host_fill_data[11:10] == 2'b00);
+        fill_in_size <= host_fill_data[9];
+        fill_in_perm <= host_fill_data[11:10];
+        fill_in_attr <= host_fill_data[15:12];
+        fill_in_ppn <= host_fill_data[55:16];
     end
 
     // Load the fill command
@@ -650,13 +654,38 @@ module iotlb_miss #(
     generate
         for (e = 0; e < 32; e = e + 1) begin : order
             wire [4:0] offset = e - order_write[4:0];
-            always @(posedge clk) begin
-                if (offset < {2'b00, alloc_total}) begin
-                    order_tag[5*e +: 5] <= ranked_tag[offset[1:0]];
-                end
+            wire       order_clock;
+
+            iotlb_clock_gate gate (
+                .clk         (clk),
+                .enable      (offset < {2'b00, alloc_total}),
+                .test_enable (scan_en),
+                .gated_clock (order_clock)
+            );
+
+            reg  [4:0] tag;
+
+            always @(posedge order_clock) begin
+                tag <= ranked_tag[offset[1:0]];
             end
+
+            assign order_tag[5*e +: 5] = tag;
         end
     endgenerate
+
+    // Keep the tag at the head of the order in a register of its own. The entry read for a
+    // fill then starts from flops, and not from the 32-way order mux.
+    wire [4:0] order_second = order_read[4:0] + 5'd1;
+    wire [4:0] order_after_head = order_tag[5*order_second +: 5];
+    wire       order_drained = (order_read + {5'd0, miss_load}) == order_write;
+
+    always @(posedge clk) begin
+        if (order_drained) begin
+            order_head <= ranked_tag[0];
+        end else if (miss_load) begin
+            order_head <= order_after_head;
+        end
+    end
 
     always @(posedge clk) begin
         if (reset) begin
@@ -698,9 +727,17 @@ module iotlb_miss #(
     reg  [3:0]  released_move;
     reg  [3:0]  released_command;
     wire [15:0] group_free_next;
+    wire [3:0]  group_ok;
     generate
         for (g = 0; g < 4; g = g + 1) begin : credit
-            assign group_free_next[4*g +: 4] = group_free[4*g +: 4] - {3'd0, group_take[g]} + {3'd0, released_move[g]} + {3'd0, released_command[g]};
+            wire [3:0] kept = group_free[4*g +: 4] + {3'd0, released_move[g]} + {3'd0, released_command[g]};
+
+            // Decide the credit for both outcomes of the allocation, which comes late from the banks
+            wire ok_if_taken = kept > GROUP_RESERVE;
+            wire ok_if_none = kept >= GROUP_RESERVE;
+
+            assign group_free_next[4*g +: 4] = kept - {3'd0, group_take[g]};
+            assign group_ok[g] = group_take[g] ? ok_if_taken : ok_if_none;
         end
     endgenerate
 
@@ -732,7 +769,7 @@ module iotlb_miss #(
             group_free <= group_free_next;
             released_move <= {4{fill_move & ~fill_to_command}} & (4'b0001 << fill_in_tag[4:3]);
             released_command <= {4{command_leave}} & (4'b0001 << command_tag[4:3]);
-            issue_ok_q <= (group_free_next[3:0] >= GROUP_RESERVE) & (group_free_next[7:4] >= GROUP_RESERVE) & (group_free_next[11:8] >= GROUP_RESERVE) & (group_free_next[15:12] >= GROUP_RESERVE);
+            issue_ok_q <= &group_ok;
             lead_group <= lead_next;
         end
     end
@@ -798,12 +835,12 @@ module iotlb_miss #(
     assign born_charge = born_charge_q | born_pending[7:0] | born_pending[15:8] | born_pending[23:16] | born_pending[31:24];
 
     // Force the handshake outputs low in reset
-    assign host_miss_valid = miss_out_valid & ~reset;
+    assign host_miss_valid = miss_out_valid & ~port_reset;
     assign host_miss_tag = miss_out_tag;
     assign host_miss_pasid = miss_out_pasid;
     assign host_miss_vpn = miss_out_vpn;
     assign host_miss_write = miss_out_write;
-    assign host_fill_ready = fill_in_ready & ~reset;
+    assign host_fill_ready = fill_in_ready & ~port_reset;
 
     assign count_miss = count_miss_q;
     assign count_fill = count_fill_q;

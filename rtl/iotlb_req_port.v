@@ -5,6 +5,7 @@ module iotlb_req_port #(
 ) (
     input  wire                clk,
     input  wire                reset,
+    input  wire                port_reset,
     input  wire                scan_en,
 
     // DMA request
@@ -96,21 +97,25 @@ module iotlb_req_port #(
     reg  [3:0]       bank_second;
     wire [3:0]       entry_clock;
     wire             issue_clock;
+    wire             held_clock;
     integer          position;
 
     // take a request into the held register
     assign accept = req_valid & req_ready;
-    assign req_ready = ready & ~reset;
+    assign req_ready = ready & ~port_reset;
 
-    // Load the held register with a plain enable, not a clock gate. A testbench that changes the
-    // port at the clock edge then shows the register and its valid flag taking the same request.
-    always @(posedge clk) begin
-        if (accept) begin
-            held_pasid <= req_pasid;
-            held_va <= req_va;
-            held_slot <= req_slot;
-            held_write <= req_write;
-        end
+    iotlb_clock_gate held_gate (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gated_clock (held_clock)
+    );
+
+    always @(posedge held_clock) begin
+        held_pasid <= req_pasid;
+        held_va <= req_va;
+        held_slot <= req_slot;
+        held_write <= req_write;
     end
 
     // search the directory and the slot state

@@ -10,8 +10,9 @@ module iotlb_reset_sync (
     (* keep *) reg first;
     (* keep *) reg second;
 
-    // assert at once, release after two edges
-    always @(posedge clk or negedge reset_n_in) begin
+    // Assert at once, release after two edges. The block is kept whole, because synthesis
+    // would otherwise merge two synchronizers of the same pin into one.
+    (* keep *) always @(posedge clk or negedge reset_n_in) begin
         if (!reset_n_in) begin
             first <= 1'b0;
             second <= 1'b0;

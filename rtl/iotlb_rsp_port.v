@@ -5,6 +5,7 @@ module iotlb_rsp_port #(
 ) (
     input  wire         clk,
     input  wire         reset,
+    input  wire         port_reset,
     input  wire         scan_en,
 
     // results of the four banks
@@ -57,6 +58,7 @@ module iotlb_rsp_port #(
     // crossbar register
     reg          cross_valid;
     reg          cross_fault;
+    reg          cross_hit;
     reg  [6:0]   cross_slot;
     reg  [6:0]   cross_context;
     reg  [35:0]  cross_vpn;
@@ -99,10 +101,12 @@ module iotlb_rsp_port #(
             fault_delay <= 3'd0;
             cross_valid <= 1'b0;
             cross_fault <= 1'b0;
+            cross_hit <= 1'b0;
         end else begin
             fault_delay <= {fault_delay[1:0], issue_fault};
             cross_valid <= bank_result | fault_delay[2];
             cross_fault <= fault_delay[2];
+            cross_hit <= bank_result & ~fault_delay[2];
         end
     end
 
@@ -126,7 +130,9 @@ module iotlb_rsp_port #(
         cross_perm <= result_perm[2*bank +: 2];
     end
 
-    assign hit_valid = cross_valid & ~cross_fault;
+    // The hit flag has a register of its own, because it selects the whole descriptor in the
+    // tracker's compare stage.
+    assign hit_valid = cross_hit;
     assign hit_slot = cross_slot;
     assign hit_context = cross_context;
     assign hit_vpn = cross_vpn;
@@ -172,7 +178,7 @@ module iotlb_rsp_port #(
         end
     end
 
-    assign rsp_valid = response_valid & ~reset;
+    assign rsp_valid = response_valid & ~port_reset;
 
     assign count_hit = response_valid & rsp_hit;
     assign count_fault = response_valid & (rsp_perm == 2'b00);

@@ -119,6 +119,10 @@ module redgum_iotlb #(
     wire         core_reset_seen_n;
     wire         ahb_reset_seen_n;
     wire         reset;
+    wire         dma_port_reset_n;
+    wire         host_port_reset_n;
+    wire         dma_port_reset;
+    wire         host_port_reset;
 
     iotlb_reset_sync core_reset_sync (
         .clk         (clk_core),
@@ -150,6 +154,26 @@ module redgum_iotlb #(
     );
 
     assign reset = ~core_reset_n;
+
+    // Gate the core's handshake ports with reset synchronizers of their own, one for the DMA
+    // ports on the west edge and one for the host ports on the east edge. The main copy reaches
+    // every control register, and its buffer tree is too slow for the port budgets.
+    iotlb_reset_sync dma_reset_sync (
+        .clk         (clk_core),
+        .reset_n_in  (rst_core_n),
+        .test_mode   (test_mode),
+        .reset_n_out (dma_port_reset_n)
+    );
+
+    iotlb_reset_sync host_reset_sync (
+        .clk         (clk_core),
+        .reset_n_in  (rst_core_n),
+        .test_mode   (test_mode),
+        .reset_n_out (host_port_reset_n)
+    );
+
+    assign dma_port_reset = ~dma_port_reset_n;
+    assign host_port_reset = ~host_port_reset_n;
 
     // DMA ports as vectors
     wire [3:0]   req_valid;
@@ -284,6 +308,7 @@ module redgum_iotlb #(
             ) request_port (
                 .clk            (clk_core),
                 .reset          (reset),
+                .port_reset     (dma_port_reset),
                 .scan_en        (scan_en),
                 .req_valid      (req_valid[port]),
                 .req_ready      (req_ready[port]),
@@ -507,6 +532,7 @@ module redgum_iotlb #(
             ) response_port (
                 .clk            (clk_core),
                 .reset          (reset),
+                .port_reset     (dma_port_reset),
                 .scan_en        (scan_en),
                 .result_valid   (result_valid),
                 .result_port    (result_port),
@@ -589,6 +615,7 @@ module redgum_iotlb #(
     iotlb_miss miss_table (
         .clk                (clk_core),
         .reset              (reset),
+        .port_reset         (host_port_reset),
         .scan_en            (scan_en),
         .alloc_valid        (alloc_valid),
         .alloc_port         (alloc_port),
@@ -663,6 +690,7 @@ module redgum_iotlb #(
     ) invalidation (
         .clk                (clk_core),
         .reset              (reset),
+        .port_reset         (host_port_reset),
         .scan_en            (scan_en),
         .host_inv_valid     (host_inv_valid),
         .host_inv_ready     (host_inv_ready),

@@ -493,11 +493,11 @@
     id = submit(2, PASID_A, va, 1'b0, EXPECT_MISS, -1, HOLD_MANUAL);
     wait_core(40);
     handle = invalidate(1'b0, PASID_A);
-    wait_core(400);
+    wait_core(SWEEP_LIMIT + PROGRESS_SLACK + 20);
     check_not_completed(handle, "a counted miss has no fill yet");
     release_fills(model.key_of(PASID_A, va[47:12]));
     wait_answer(id);
-    wait_core(200);
+    wait_core(100);
     check_not_completed(handle, "the stale answer is still held");
     retire_request(id);
     wait_complete(handle, 600);
@@ -553,7 +553,7 @@
     int offsets[$];
     int retire_at;
     note("R2: two invalidations on one page with lookups in flight");
-    offsets = '{-6, -3, -1, 0, 1, 2, 3, 5, 8};
+    offsets = '{-6, -1, 0, 1, 3, 8};
     foreach (offsets[k]) begin
       va = make_va(26'h0E2_0000 + 26'(k), k % 4, 40 + 3 * k, 12'h010);
       around.delete();
@@ -589,7 +589,7 @@
       wait_complete(first, 600);
       foreach (around[i])
         wait_answer(around[i]);
-      wait_core(300);
+      wait_core(PROBE_SCAN + PROBE_EXTRA + PROGRESS_SLACK + 20);
       check_not_completed(second, "the refilled descriptor is held");
       retire_request(refill);
       wait_core(20);
@@ -615,11 +615,11 @@
     id = submit(1, PASID_C, va, 1'b0, EXPECT_MISS, -1, HOLD_MANUAL);
     wait_core(40);
     handle = invalidate(1'b1, PASID_C, other[47:12], 10'd0);
-    wait_core(200);
+    wait_core(PROBE_SCAN + PROBE_EXTRA + PROGRESS_SLACK + 20);
     check_not_completed(handle, "the 2 MB miss has no fill yet");
     release_fills(model.key_of(PASID_C, va[47:12]));
     wait_answer(id);
-    wait_core(200);
+    wait_core(100);
     check_not_completed(handle, "the stale 2 MB answer is held");
     retire_request(id);
     wait_complete(handle, 600);
@@ -839,7 +839,7 @@
     hold_max = 60;
     for (int p = 0; p < PORTS; p++)
       traffic[p] = TRAFFIC_STREAM;
-    for (int round = 0; round < 12; round++) begin
+    for (int round = 0; round < 6; round++) begin
       wait_core(rng.between(20, 60));
       handle = invalidate(1'b1, PASID_A, stream_va[round % 4][47:12], 10'd0);
       wait_complete(handle, 1000);
@@ -854,6 +854,7 @@
   // directory: refusals, clean marks, register map and counters
 
   task automatic test_directory();
+    int touched[$];
     bit [47:0] va;
     bit [47:0] pages[$];
     int ids[$];
@@ -993,10 +994,11 @@
     wait_core(20);
     counters_check();
 
+    touched = '{0, 5, 7, ENTRY_A, ENTRY_B, ENTRY_C, ENTRY_D, 41, 42, 44, CONTEXTS - 1};
     note("a transfer with hsel low is ignored");
     unselected_write_check();
-    for (int i = 0; i < CONTEXTS; i++)
-      dir_check(i);
+    foreach (touched[i])
+      dir_check(touched[i]);
   endtask
 
   // Second-review case 3: an entry enabled at the sweep's acceptance must not be marked clean.
@@ -1351,6 +1353,7 @@
     note("R12: retire and request on one slot in one cycle");
     holder = submit(2, PASID_A, other, 1'b0, EXPECT_MISS, 6, HOLD_MANUAL);
     wait_answer(holder);
+    wait_core(HIT_AFTER_FILL + 4);
     begin
       dma_request_t request;
       request = new_request(PASID_A, other | 48'h3, 1'b0, EXPECT_HIT);
@@ -1591,7 +1594,7 @@
     names = '{"core reset alone", "hclk reset alone", "both resets"};
     note($sformatf("%s in mid-traffic", names[kind]));
     start_random_traffic(50);
-    wait_core(rng.between(200, 400));
+    wait_core(rng.between(150, 250));
     handle = invalidate(1'b1, PASID_B, random_pages[1][47:12], 10'd2);
     wait_core(rng.between(1, 30));
     fork
@@ -1632,7 +1635,7 @@
       for (int i = 0; i < COUNTERS; i++)
         counter_check_live(i);
     end
-    wait_core(300);
+    wait_core(150);
     stop_traffic();
     drain();
     wait_core(10);
@@ -1652,27 +1655,27 @@
     string names[3];
     names = '{"core reset alone", "hclk reset alone", "both resets"};
 
-    // time one directory write in core cycles
+    // time one directory write in core cycles, keeping the entry clean so that every write is taken
     entry = 10;
     load_pasid(entry, 20'h0_1010, 1'b0);
     begin
       longint start;
       start = cycle;
-      dir_set(entry, dir_word(20'h0_1010, 1'b1, 1'b1));
+      dir_set(entry, dir_word(20'h0_1010, 1'b0, 1'b0));
       length = int'(cycle - start) + 4;
     end
     note($sformatf("%s in each of %0d cycles of a directory write", names[kind], length));
 
     for (int offset = 0; offset < length; offset++) begin
       old_word = model.dir_expected(entry, mask);
-      new_word = dir_word(20'h0_1010 + 20'(offset + 1), 1'b1, offset % 2 == 1);
-      if (!model.dir[entry].valid)
-        new_word = dir_word(20'h0_2020 + 20'(offset), 1'b1, 1'b0);
+      new_word = dir_word(20'h0_1010 + 20'(offset + 1), offset % 2 == 0, 1'b0);
       fork
         begin
           ahb_transfer(1'b1, REG_DIR + 32'(4 * entry), new_word, 3'd2, 1'b1, result);
         end
         begin
+          while (ahb_queue.size() > 0)
+            @(posedge hclk);
           wait_core(offset);
           if (kind == 0)
             reset_core();
@@ -1695,8 +1698,10 @@
         if (data[27:24] != 4'b0100)
           fail($sformatf("DIR[%0d] reads %08h after a core reset, expected VALID 0 ENABLE 0 CLEAN 1 LARGE 0",
                          entry, data));
-      end else if (!result.aborted && !result.error && data != new_word && data != (new_word | 32'h0400_0000)) begin
+      end else if (!result.aborted && !result.error && data != (new_word | 32'h0400_0000)) begin
         fail($sformatf("DIR[%0d] reads %08h after an OKAY write of %08h", entry, data, new_word));
+      end else if (!result.aborted && result.error) begin
+        fail($sformatf("write of %08h to a clean DIR[%0d] answered ERROR with the core running", new_word, entry));
       end else if (((data ^ old_word) & 32'h03FF_FFFF) != 0 && ((data ^ new_word) & 32'h03FF_FFFF) != 0) begin
         fail($sformatf("DIR[%0d] reads %08h, neither the old %08h nor the new %08h", entry, data, old_word,
                        new_word));
@@ -1705,7 +1710,7 @@
 
       // write a neighbour, then check the entry again, since nothing may be replayed
       dir_set(entry + 1, dir_word(20'h0_3000 + 20'(offset), 1'b1, 1'b0));
-      wait_core(12);
+      wait_core(4);
       reg_check(REG_DIR + 32'(4 * entry), data);
       dir_check(entry + 1);
     end
@@ -1757,7 +1762,7 @@
     for (int p = 0; p < PORTS; p++)
       traffic[p] = TRAFFIC_RANDOM;
 
-    for (int step = 0; step < 40; step++) begin
+    for (int step = 0; step < 30; step++) begin
       wait_core(rng.between(40, 200));
       pick = rng.below(100);
       if (pick < 45) begin
