@@ -394,8 +394,9 @@ A translation is any answer with ``dmaP_rsp_perm`` other than 00. A fault is
 answered when:
 
 * no directory entry is valid and enabled for the PASID when the request is
-  searched, or the entry has been disabled by the time the lookup is issued to
-  its bank,
+  searched, or the entry has been disabled at any time between the search and
+  the lookup's issue to its bank (a disable marks every request already
+  queued for that context, so a later re-enable does not clear the mark),
 * the slot already holds a descriptor on that port (a translation answered
   and not yet retired),
 * the fill for the request is a fault (see `Fill format`_).
@@ -432,7 +433,8 @@ Rules for the DMA engine:
   answered. It can send one on a slot that holds a descriptor, and that
   request is answered with a fault that leaves the descriptor as it is.
 * It can retire a slot from the edge at which it samples the translation's
-  response onward.
+  response onward, and must never retire a slot whose request is not yet
+  answered.
 * One retire a cycle a port is taken. A retire of a slot with no descriptor is
   ignored and counted in STRAY_RETIRES.
 
@@ -854,8 +856,9 @@ To re-point a context to another PASID, you clear ENABLE, have the host send a
 PASID-wide invalidation of the old PASID, wait for its completion and for
 CLEAN, and then write the new PASID.
 
-Disabling an entry stops lookups at once. Requests already queued are checked
-again when they issue and are answered with a fault. Invalidations still find
+Disabling an entry stops lookups at once. Requests already queued for the
+context are marked at the disable and answered with a fault when they issue,
+even if the entry has been enabled again by then. Invalidations still find
 a disabled entry until VALID is cleared.
 
 Resets
