@@ -1,0 +1,134 @@
+# redgum_iotlb build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+TOP := redgum_iotlb
+PROJECT := $(CURDIR)
+BUILD := $(PROJECT)/build/$(TOP)
+PLATFORM := /opt/orfs/flow/platforms/asap7
+LIB_DIR := $(BUILD)/lib
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PERIOD_PS := $(shell python3 -c 'import json; print(round(1000 * json.load(open("design.json"))["clocks"][0]["period_ns"]))')
+SDC_FILES := $(wildcard constraints/*.sdc)
+MODE_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
+SETUP := flow/setup.tcl flow/config.tcl flow/stage.sh
+
+STAGE := flow/stage.sh
+OPENROAD := openroad -no_init -no_splash -exit
+export PROJECT TOP PLATFORM LIB_DIR PERIOD_PS
+export BUILD
+export TMPDIR := /tmp
+
+.PHONY: all synth floorplan power tap scan global_place repair place reports image \
+        cts route final signoff model ci-place check check-constraints check-floorplan check-slvt \
+        test-cases bumps clean
+
+all: place reports image check
+
+# Libraries
+# The flow reads uncompressed copies of the kit's SS, TT and FF views.
+$(LIB_DIR)/stamp:
+	mkdir -p $(LIB_DIR)
+	for file in $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_nldm_2*.lib*; do \
+	    case $$file in *250407*|*SRAM*) continue;; esac; \
+	    name=$$(basename $$file .gz); \
+	    case $$file in *.gz) zcat $$file > $(LIB_DIR)/$$name;; *) cp $$file $(LIB_DIR)/$$name;; esac; \
+	done
+	touch $@
+
+# Synthesis
+synth: $(LIB_DIR)/stamp
+	@RTL_FILES="$(RTL_FILES)" OUT=$(BUILD)/synth $(STAGE) $(BUILD)/synth \
+	    -- flow/synth.tcl design.json $(RTL_FILES) \
+	    -- yosys -c flow/synth.tcl
+	@python3 scripts/cell_count.py $(BUILD)/synth/$(TOP).v
+	@python3 scripts/slvt_share.py $(BUILD)/synth/$(TOP).v
+
+# Floorplan, power grid, taps and scan
+floorplan: synth
+	@$(STAGE) $(BUILD)/floorplan -- $(SETUP) flow/floorplan.tcl $(SDC_FILES) $(BUILD)/synth/stamp \
+	    -- $(OPENROAD) flow/floorplan.tcl
+
+power: floorplan
+	@$(STAGE) $(BUILD)/power -- $(SETUP) flow/power.tcl $(BUILD)/floorplan/stamp \
+	    -- $(OPENROAD) flow/power.tcl
+
+tap: power
+	@$(STAGE) $(BUILD)/tap -- $(SETUP) flow/tap.tcl $(BUILD)/power/stamp \
+	    -- $(OPENROAD) flow/tap.tcl
+
+scan: tap
+	@$(STAGE) $(BUILD)/scan -- $(SETUP) flow/scan.tcl $(BUILD)/tap/stamp \
+	    -- $(OPENROAD) flow/scan.tcl
+
+# Placement
+global_place: scan
+	@$(STAGE) $(BUILD)/global_place -- $(SETUP) flow/global_place.tcl $(SDC_FILES) $(BUILD)/scan/stamp \
+	    -- $(OPENROAD) flow/global_place.tcl
+
+repair: global_place
+	@$(STAGE) $(BUILD)/repair -- $(SETUP) flow/repair.tcl $(SDC_FILES) $(BUILD)/global_place/stamp \
+	    -- $(OPENROAD) flow/repair.tcl
+
+place: repair
+	@$(STAGE) $(BUILD)/place -- $(SETUP) flow/detail_place.tcl $(SDC_FILES) $(BUILD)/repair/stamp \
+	    -- $(OPENROAD) flow/detail_place.tcl
+
+# Timing at SS in both modes
+reports: place
+	@for mode in func shift; do \
+	    MODE=$$mode $(STAGE) $(BUILD)/report_$$mode -- $(SETUP) flow/report.tcl $(SDC_FILES) $(BUILD)/place/stamp \
+	        -- $(OPENROAD) flow/report.tcl || exit 1; \
+	done
+	@grep -h "^timing:" $(BUILD)/report_func/report_func.log $(BUILD)/report_shift/report_shift.log
+
+image: place
+	@$(STAGE) $(BUILD)/image -- flow/image.py $(BUILD)/place/stamp \
+	    -- klayout -zz -rd source=$(BUILD)/place/$(TOP).def -rd png=$(BUILD)/place/$(TOP).png \
+	       -rd lefs="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef" \
+	       -r flow/image.py
+
+# Later stages
+cts route final signoff:
+	@echo "$@: not part of the flow yet"
+	@exit 1
+
+# Protocol models
+model:
+	$(MAKE) -C model
+
+# Bump sources for sign-off
+bumps: power
+	cp $(BUILD)/power/bumps.toml flow/bumps.toml
+
+# Own checks
+check: check-constraints check-floorplan check-slvt
+	bash scripts/check_bumps.sh flow/bumps.toml $(BUILD)/power/bumps.toml
+
+check-constraints: place
+	@for sdc in $(MODE_SDC); do \
+	    CHECK_DB=$(BUILD)/place/$(TOP).odb CHECK_SDC=$$sdc CHECK_LEGAL=1 $(OPENROAD) scripts/check_design.tcl | grep "^check:" || exit 1; \
+	done
+
+check-floorplan: place
+	CHECK_DB=$(BUILD)/place/$(TOP).odb CHECK_LEGAL=1 $(OPENROAD) scripts/check_floorplan.tcl | grep "^check:"
+
+check-slvt: place
+	python3 scripts/slvt_share.py $(BUILD)/place/$(TOP).v
+
+# Continuous integration: synthesis to global placement
+ci-place: global_place
+	@for sdc in $(MODE_SDC); do \
+	    CHECK_DB=$(BUILD)/global_place/$(TOP).odb CHECK_SDC=$$sdc $(OPENROAD) scripts/check_design.tcl | grep "^check:" || exit 1; \
+	done
+	CHECK_DB=$(BUILD)/global_place/$(TOP).odb $(OPENROAD) scripts/check_floorplan.tcl | grep "^check:"
+	signoff run signoff/$(TOP).toml --early $(BUILD)/global_place/$(TOP).odb --out build/flow/early
+
+# Bad inputs, each of which must fail its check
+test-cases: global_place
+	bash tests/cases/run.sh $(BUILD)/global_place/$(TOP).odb
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,56 @@
+# redgum_iotlb flow settings
+
+# Synthesis
+set slvt_limit_pct 25
+
+# Floorplan
+set utilization 0.54
+set aspect 1.5
+set core_margin 2.16
+set bank_channel 15.0
+set bank_gap 4.32
+set west_share 0.6
+set central_share 0.4
+set descriptor_gap 5.4
+set mouth_margin 4.05
+set macro_halo 2.16
+set row_min_width 5.4
+set pin_depth 0.3
+set west_pin_layers {M4 M6}
+set east_pin_layers {M4 M6}
+set north_pin_layers {M5 M7}
+set south_pin_layers {M5 M7}
+set corner_keepout 5.0
+set top_signal_layer M7
+
+# Macros by master and instance name
+# The patterns pick the bank or port number and, for the banks, the tag or data macro.
+set bank_macro fakeram_256x128
+set bank_pattern {lookup[^0-9]*([0-3])[^0-9].*(tag|data)_memory}
+set descriptor_macro fakeregfile_128x64
+set descriptor_pattern {response[^0-9]*([0-3])[^0-9].*tracker}
+
+# Power grid
+set bump_pitch 50.0
+set bump_pad 16.0
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_spacing 0.544
+set m7_pitch 10.8
+set top_width 1.6
+set top_spacing 2.0
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Placement
+set place_density 0.62

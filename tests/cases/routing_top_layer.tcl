@@ -1,0 +1,2 @@
+# Routing layers raised to M9
+[ord::get_db_block] setMaxRoutingLayer 9
