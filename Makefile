@@ -21,7 +21,7 @@ export PROJECT TOP PLATFORM LIB_DIR PERIOD_PS
 export BUILD
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan power tap scan global_place repair place reports image \
+.PHONY: ci all synth floorplan power tap scan global_place repair place reports image \
         cts route final signoff model ci-place check check-constraints check-floorplan check-slvt \
         test-cases bumps clean
 
@@ -83,6 +83,9 @@ reports: place
 	        -- $(OPENROAD) flow/report.tcl || exit 1; \
 	done
 	@grep -h "^timing:" $(BUILD)/report_func/report_func.log $(BUILD)/report_shift/report_shift.log
+	@$(STAGE) $(BUILD)/report_congestion -- $(SETUP) flow/congestion.tcl $(BUILD)/place/stamp \
+	    -- $(OPENROAD) flow/congestion.tcl
+	@grep -h -A12 "Final congestion report" $(BUILD)/report_congestion/report_congestion.log | grep "^[MT]"
 
 image: place
 	@$(STAGE) $(BUILD)/image -- flow/image.py $(BUILD)/place/stamp \
@@ -121,9 +124,13 @@ check-slvt: place
 # Continuous integration: synthesis to global placement
 ci-place: global_place
 	@for sdc in $(MODE_SDC); do \
-	    CHECK_DB=$(BUILD)/global_place/$(TOP).odb CHECK_SDC=$$sdc $(OPENROAD) scripts/check_design.tcl | grep "^check:" || exit 1; \
+	    log=$(BUILD)/global_place/check_design_$$(basename $$sdc .sdc).log; \
+	    CHECK_DB=$(BUILD)/global_place/$(TOP).odb CHECK_SDC=$$sdc $(OPENROAD) scripts/check_design.tcl > $$log 2>&1; \
+	    status=$$?; grep "^check:" $$log; [ $$status -eq 0 ] || exit 1; \
 	done
-	CHECK_DB=$(BUILD)/global_place/$(TOP).odb $(OPENROAD) scripts/check_floorplan.tcl | grep "^check:"
+	@log=$(BUILD)/global_place/check_floorplan.log; \
+	    CHECK_DB=$(BUILD)/global_place/$(TOP).odb $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; \
+	    status=$$?; grep "^check:" $$log; [ $$status -eq 0 ]
 	signoff run signoff/$(TOP).toml --early $(BUILD)/global_place/$(TOP).odb --out build/flow/early
 
 # Bad inputs, each of which must fail its check
@@ -132,3 +139,7 @@ test-cases: global_place
 
 clean:
 	rm -rf $(BUILD)
+
+# Continuous integration: bench, flow to global placement, own checks
+ci:
+	bash scripts/ci.sh

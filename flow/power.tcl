@@ -12,7 +12,6 @@ set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
-set core_x1 [expr {[$core xMax] / double($dbu)}]
 set channel_y0 [[odb::dbDoubleProperty_find $block floorplan_channel_y0] getValue]
 set channel_y1 [[odb::dbDoubleProperty_find $block floorplan_channel_y1] getValue]
 

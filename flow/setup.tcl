@@ -15,8 +15,8 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 
 # Read the SS corner, 0.63 V and 100 C
-source $platform/liberty_suppressions.tcl
 # The cell libraries come first so that the session works in ps and fF.
+source $platform/liberty_suppressions.tcl
 foreach vt {RVT LVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA SEQ} {
         read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib]
@@ -45,7 +45,7 @@ proc open_stage {stage} {
     bar_cells
 }
 
-# Read a mode's constraints
+# Read a mode's constraints and the kit's wire RC
 proc read_mode {mode} {
     read_sdc $::env(PROJECT)/constraints/${::top}_$mode.sdc
     source $::platform/setRC.tcl

@@ -401,7 +401,7 @@ module iotlb_miss #(
     // Read one entry a cycle: the fill's entry in its first cycle, else the next miss to send.
     // A fill that waits keeps its own copy of the fields.
     reg  [4:0]  order_head;
-    wire        read_for_fill = fill_in_valid & fill_in_fresh;
+    wire        read_for_fill = fill_in_fresh;
     wire [4:0]  read_tag = read_for_fill ? fill_in_tag : order_head;
     wire [PAYLOAD-1:0] read_entry = entry_payload[PAYLOAD*read_tag +: PAYLOAD];
 
@@ -675,16 +675,15 @@ module iotlb_miss #(
 
     // Keep the tag at the head of the order in a register of its own. The entry read for a
     // fill then starts from flops, and not from the 32-way order mux.
+    // The miss port's ready comes late, so both outcomes of a send are prepared.
     wire [4:0] order_second = order_read[4:0] + 5'd1;
     wire [4:0] order_after_head = order_tag[5*order_second +: 5];
-    wire       order_drained = (order_read + {5'd0, miss_load}) == order_write;
+    wire       order_last = (order_read + 6'd1) == order_write;
+    wire [4:0] head_if_sent = order_last ? ranked_tag[0] : order_after_head;
+    wire [4:0] head_if_kept = order_empty ? ranked_tag[0] : order_head;
 
     always @(posedge clk) begin
-        if (order_drained) begin
-            order_head <= ranked_tag[0];
-        end else if (miss_load) begin
-            order_head <= order_after_head;
-        end
+        order_head <= miss_load ? head_if_sent : head_if_kept;
     end
 
     always @(posedge clk) begin

@@ -224,6 +224,7 @@
     longint count_start;
     longint count_end;
     longint window;
+    reserve_slots = 1'b0;
     start_run();
     load_pasid(ENTRY_A, PASID_A);
 
@@ -267,6 +268,7 @@
     longint window;
     longint cold_before;
     longint requests_before;
+    reserve_slots = 1'b0;
     start_run();
     load_pasid(ENTRY_A, PASID_A);
 
@@ -379,8 +381,33 @@
     foreach (ids[i])
       wait_answer(ids[i]);
     drain();
+    every_way_swept();
     wait_core(20);
     counters_check();
+  endtask
+
+  // Cache a page in both ways of every set of every bank, sweep, and find every one gone.
+  task automatic every_way_swept();
+    int ids[$];
+    int handle;
+    note("both ways of every set cached, swept and missed");
+    fill_latency = 1;
+    hold_min = 0;
+    hold_max = 2;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        handle = invalidate(1'b0, PASID_A);
+        wait_complete(handle, 1000);
+      end
+      ids.delete();
+      for (int way = 0; way < 2; way++)
+        for (int set = 0; set < 256; set++)
+          for (int b = 0; b < 4; b++)
+            ids.push_back(submit(b, PASID_A, make_va(26'h1E0_0000 + 26'(way), b, set, 12'h000), 1'b0, EXPECT_MISS));
+      foreach (ids[i])
+        wait_answer(ids[i], 8000);
+      drain();
+    end
   endtask
 
   // Time one invalidation with nothing in flight against its bound.
@@ -403,6 +430,7 @@
     bit [47:0] pages[$];
     int handle;
     int ids[$];
+    reserve_slots = 1'b0;
     start_run();
     load_pasid(0, PASID_V1);
     load_pasid(CONTEXTS - 2, PASID_V2);
@@ -473,6 +501,9 @@
     case_widened_range();
     case_large_fill_behind_sweep();
     case_lookups_at_drain();
+    case_range_edges();
+    case_stale_regions();
+    case_all_slots();
     drain();
     wait_core(20);
     counters_check();
@@ -687,12 +718,12 @@
     end
     warm_pages(PASID_C, pages);
     stream_pasid = PASID_C;
-    offsets = '{-2, -1, 0, 1, 2, 3};
+    offsets = '{-2, -1, 0, 0, 1, 1, 2, 3};
     traffic[0] = TRAFFIC_STREAM;
     foreach (offsets[k]) begin
       va = make_va(26'h0C5_0000 + 26'(k), k % 4, 120 + k, 12'h0F0);
       hold_key[model.key_of(PASID_A, va[47:12])] = 1'b1;
-      id = submit(0, PASID_A, va, 1'b0, EXPECT_MISS, -1, HOLD_MANUAL);
+      id = submit(0, PASID_A, va, 1'b0, EXPECT_MISS, k % 3, HOLD_MANUAL);
       wait_core(40);
       if (offsets[k] < 0) begin
         handle = invalidate(1'b1, PASID_A, va[47:12], 10'd0);
@@ -851,6 +882,130 @@
     drain();
   endtask
 
+  // Ranges that start and end on every bank position remove their first and last pages.
+  task automatic case_range_edges();
+    bit [35:0] first;
+    int pages;
+    int ids[$];
+    int handle;
+    note("ranges starting and ending on every bank");
+    for (int combo = 0; combo < 8; combo++) begin
+      first = {26'h0A7_0000 + 26'(combo), 8'(20 + 9 * combo), 2'(combo % 4)};
+      pages = 4 + ((combo * 3 + 1) % 4) + (combo >= 4 ? 5 : 0);
+      ids.delete();
+      for (int i = -1; i <= pages; i++)
+        ids.push_back(submit((i + 4) % PORTS, PASID_A, {first + 36'(i), 12'h000}, 1'b0, EXPECT_MISS));
+      foreach (ids[i])
+        wait_answer(ids[i]);
+      wait_core(HIT_AFTER_FILL + 4);
+      handle = invalidate(1'b1, PASID_A, first, 10'(pages - 1));
+      wait_complete(handle, 800);
+      ids.delete();
+      ids.push_back(submit(0, PASID_A, {first, 12'h010}, 1'b0, EXPECT_MISS));
+      ids.push_back(submit(1, PASID_A, {first + 36'(pages - 1), 12'h020}, 1'b0, EXPECT_MISS));
+      ids.push_back(submit(2, PASID_A, {first - 36'd1, 12'h030}, 1'b0, EXPECT_ANY));
+      ids.push_back(submit(3, PASID_A, {first + 36'(pages), 12'h040}, 1'b0, EXPECT_ANY));
+      foreach (ids[i])
+        wait_answer(ids[i]);
+      drain();
+    end
+  endtask
+
+  // A miss in any 2 MB region that a range overlaps is counted, wherever the page itself lies.
+  task automatic case_stale_regions();
+    localparam int ENTRY_K = 45;
+    localparam bit [19:0] PASID_K = 20'h0_5151;
+    bit [26:0] region;
+    bit [35:0] first;
+    bit [35:0] miss_page;
+    bit [63:0] key;
+    int pages;
+    int id;
+    int handle;
+    note("held misses in each region that a range overlaps");
+    load_pasid(ENTRY_K, PASID_K);
+    for (int trial = 0; trial < 6; trial++) begin
+      region = 27'h000_0E00 + 27'(trial * 8);
+      pages = trial % 2 == 0 ? 700 : 1024;
+      first = {region, 9'd300};
+      miss_page = {region + 27'(trial % 3), 9'(trial * 37 + 3)};
+      if (miss_page > first + 36'(pages - 1))
+        miss_page = {region, 9'd1};
+      key = model.key_of(PASID_K, miss_page);
+      hold_key[key] = 1'b1;
+      id = submit(trial % PORTS, PASID_K, {miss_page, 12'h008}, 1'b0, EXPECT_MISS, -1, HOLD_MANUAL);
+      while (waiting_fills(key) == 0)
+        wait_core(1);
+      handle = invalidate(1'b1, PASID_K, first, 10'(pages - 1));
+      wait_core(SWEEP_LIMIT + PROGRESS_SLACK + 20);
+      check_not_completed(handle, "a miss in an overlapped region has no fill yet");
+      release_fills(key);
+      wait_answer(id);
+      wait_core(40);
+      check_not_completed(handle, "the answer to that miss is held");
+      retire_request(id);
+      wait_complete(handle, 600);
+    end
+    drain();
+  endtask
+
+  // Hold every slot of every port across eight invalidations and retire them in a random order.
+  task automatic case_all_slots();
+    bit [47:0] pages[8];
+    int ids[PORTS][SLOTS];
+    int handles[$];
+    int due[PORTS][SLOTS];
+    int page;
+    note("every slot of every port held across eight invalidations");
+    for (int i = 0; i < 8; i++)
+      pages[i] = make_va(26'h0A5_5000 + 26'(i), i % 4, 230 + i, 12'h000);
+    for (int round = 0; round < 2; round++) begin
+      begin
+        bit [47:0] list[$];
+        foreach (pages[i])
+          list.push_back(pages[i]);
+        warm_pages(PASID_A, list);
+      end
+      wait_core(HIT_AFTER_FILL + 4);
+
+      // move the queue's position by four between rounds
+      if (round == 1) begin
+        handles.delete();
+        for (int i = 0; i < 4; i++)
+          handles.push_back(invalidate(1'b0, PASID_NONE));
+        foreach (handles[i])
+          wait_complete(handles[i], 200);
+      end
+
+      for (int p = 0; p < PORTS; p++)
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          page = round == 0 ? slot % 8 : (slot * 3 + p) % 8;
+          ids[p][slot] = submit(p, PASID_A, pages[page] | 48'(slot * 8), 1'b0, EXPECT_HIT, slot, HOLD_MANUAL);
+        end
+      for (int p = 0; p < PORTS; p++)
+        for (int slot = 0; slot < SLOTS; slot++)
+          wait_answer(ids[p][slot]);
+
+      // retire each descriptor at a random time while the scans run one after another
+      handles.delete();
+      for (int i = 0; i < 8; i++)
+        handles.push_back(invalidate(1'b1, PASID_A, pages[i][47:12], 10'd0));
+      for (int p = 0; p < PORTS; p++)
+        for (int slot = 0; slot < SLOTS; slot++)
+          due[p][slot] = rng.between(20, 1100);
+      for (int t = 0; t <= 1100; t++) begin
+        @(negedge clk_core);
+        for (int p = 0; p < PORTS; p++)
+          for (int slot = 0; slot < SLOTS; slot++)
+            if (due[p][slot] == t)
+              retire_slot(p, slot);
+      end
+      foreach (handles[i])
+        wait_complete(handles[i], 1500);
+    end
+    drain();
+  endtask
+
   // directory: refusals, clean marks, register map and counters
 
   task automatic test_directory();
@@ -879,6 +1034,7 @@
     reg_check(32'h7777_7108, 32'h0400_0000, 32'hFFF0_0000);
     size_error_check();
     read_only_check();
+    duplicate_every_entry();
 
     note("loads and lookups");
     fill_latency = 8;
@@ -1144,6 +1300,19 @@
     fill_latency = 8;
   endtask
 
+  // Refuse a second copy of each entry's PASID, whichever entry holds the first.
+  task automatic duplicate_every_entry();
+    note("a PASID held by each entry in turn is refused elsewhere");
+    for (int i = 0; i < CONTEXTS; i++)
+      dir_set(i, dir_word(20'h0_8000 + 20'(i), 1'b1, 1'b0));
+    for (int i = 0; i < CONTEXTS; i++)
+      dir_set((i + 1 + i % 7) % CONTEXTS, dir_word(20'h0_8000 + 20'(i), 1'b1, 1'b0), 1'b1);
+    for (int i = 0; i < CONTEXTS; i++) begin
+      dir_check(i);
+      dir_set(i, dir_word(20'h0_8000 + 20'(i), 1'b0, 1'b0));
+    end
+  endtask
+
   // Writes to read-only registers and fields are ignored and answered OKAY.
   task automatic read_only_check();
     reg_write(REG_ID, 32'hFFFF_FFFF);
@@ -1192,6 +1361,7 @@
     load_pasid(ENTRY_C, PASID_C);
     fill_latency = 10;
     case_answer_behind_hits();
+    case_fast_retires();
     case_read_then_write();
     case_same_page_twice();
     case_slot_in_flight();
@@ -1236,6 +1406,46 @@
     end
     note($sformatf("longest wait for host_fill_ready %0d cycles", fill_accept_wait_max));
     traffic[0] = TRAFFIC_NONE;
+    fill_latency = 10;
+    drain();
+  endtask
+
+  // Retire fill answers at the first edge allowed, on a few slots reused over and over.
+  task automatic case_fast_retires();
+    bit [47:0] pages[$];
+    bit [47:0] va;
+    int ids[$];
+    int handle;
+    note("fill answers retired at once while their port streams hits");
+    stream_va.delete();
+    for (int i = 0; i < 4; i++) begin
+      stream_va.push_back(make_va(26'h0E6_0000 + 26'(i), i, 40 + i, 12'h000));
+      pages.push_back(stream_va[$]);
+    end
+    warm_pages(PASID_C, pages);
+    stream_pasid = PASID_C;
+    traffic[0] = TRAFFIC_STREAM;
+    fill_latency = 6;
+    for (int round = 0; round < 24; round++) begin
+      va = make_va(26'h0E6_1000 + 26'(round), round % 4, 100 + round, 12'h000);
+      ids.delete();
+      ids.push_back(submit(0, PASID_A, va, 1'b0, EXPECT_MISS, 100 + round % 4, 0));
+      ids.push_back(submit(1, PASID_A, va | 48'h4, 1'b0, EXPECT_ANY, 100 + round % 4, 0));
+      foreach (ids[i])
+        wait_answer(ids[i]);
+      wait_core(round % 5);
+    end
+    traffic[0] = TRAFFIC_NONE;
+    drain();
+
+    // the slots must be free again, and nothing may keep an invalidation of their pages waiting
+    ids.delete();
+    for (int slot = 100; slot < 104; slot++)
+      ids.push_back(submit(0, PASID_A, make_va(26'h0E6_1000, 0, 100, 12'h000), 1'b0, EXPECT_ANY, slot, 0));
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    handle = invalidate(1'b0, PASID_A);
+    wait_complete(handle, 600);
     fill_latency = 10;
     drain();
   endtask
@@ -1530,6 +1740,7 @@
     crossing_resets(0);
     crossing_resets(1);
     crossing_resets(2);
+    error_response_resets();
     drain();
     wait_core(20);
     counters_check();
@@ -1726,12 +1937,33 @@
     drain();
   endtask
 
+  // Assert hresetn in each cycle of an ERROR response; the slave must drop hresp at once.
+  task automatic error_response_resets();
+    ahb_result_t result;
+    note("hclk reset during ERROR responses");
+    for (int offset = 0; offset < 6; offset++) begin
+      fork
+        ahb_transfer(1'b0, 32'h0000_0060, '0, 3'd2, 1'b1, result);
+        begin
+          while (ahb_queue.size() > 0)
+            @(posedge hclk);
+          repeat (offset)
+            @(posedge hclk);
+          reset_hclk();
+        end
+      join
+      reg_check(REG_ID, ID_VALUE);
+      reg_check(32'h0000_0060, 32'h0, '1, 1'b1);
+    end
+  endtask
+
   // random: everything at once, checked by the model
 
   task automatic test_random();
     int pick;
     bit [47:0] va;
     bit [63:0] key;
+    reserve_slots = 1'b0;
     start_run();
     load_pasid(ENTRY_A, PASID_A);
     load_pasid(ENTRY_B, PASID_B);

@@ -261,6 +261,7 @@ module redgum_iotlb_tb;
   int next_request_id = 0;
   int hold_min = 2;
   int hold_max = 40;
+  bit reserve_slots = 1'b1;
   traffic_t traffic[PORTS];
   longint translation_count[PORTS];
 
@@ -604,12 +605,15 @@ module redgum_iotlb_tb;
 
   // Core domain drivers
 
+  // Directed cases name their slots from the reserved ranges, so background traffic stays out of them.
   function automatic int pick_slot(int port);
     int start;
     int slot;
     start = rng.below(SLOTS);
     for (int i = 0; i < SLOTS; i++) begin
       slot = (start + i) % SLOTS;
+      if (reserve_slots && (slot < 16 || slot >= 96))
+        continue;
       if (model.slot_idle(port, slot) && !slot_claimed[port][slot])
         return slot;
     end
