@@ -434,25 +434,27 @@ all. The cell area is still the plan's estimate.
      - Trial synthesis
    * - CONTEXTS
      - 64
-     - to be filled in
+     - 48
    * - Standard cells
      - 57,200
-     - to be filled in
+     - 99,586
    * - Flops
      - 14,200
-     - to be filled in
+     - 17,905 (17,893 scan-ready, 12 in synchronizers)
    * - Standard cell area
      - 10,500 um2
-     - to be filled in
+     - 13,757 um2
    * - Macro area
      - 12,360 um2
      - 12,360 um2
    * - Core area at 54%
      - 42,330 um2
-     - to be filled in
+     - 48,386 um2
    * - Core, width by height
      - 168 um by 252 um
-     - to be filled in
+     - 178.8 um by 270.5 um (die 183.2 um by 274.8 um)
+
+The trial synthesis figures are those of run r02 (commit caee40a).
 
 With the estimate, (10,500 + 12,360) / 0.54 = 42,330 um2, and a 3:2
 rectangle of that area is 168 um wide and 252 um high. The two macro rows
@@ -474,40 +476,47 @@ outline the same way, and it is fixed at RTL freeze.
    * - Directory, 64 contexts, five search ports
      - 1,500
      - 11,500
-     - to be filled in
+     - about 10,300 (48 contexts)
    * - Ports, issue queues, arbiters and crossbars
      - 2,600
      - 6,000
-     - to be filled in
+     - 10,622
    * - Four banks
      - 3,300
      - 13,000
-     - to be filled in
+     - 15,920
    * - In-flight tracking
      - 2,600
      - 7,700
-     - to be filled in
+     - 25,668
    * - Invalidation sequencer
      - 900
      - 2,500
-     - to be filled in
+     - 5,940
    * - Miss table and fill
      - 2,600
      - 6,000
-     - to be filled in
+     - 18,130
    * - AHB-Lite, crossings, counters
      - 700
      - 2,500
-     - to be filled in
+     - 1,931
    * - Buffers and repair
      -
      - 8,000
-     - to be filled in
+     - about 12,800 buffers and inverters
 
-The estimate lies above the requirement's 50,000 cells. Trial synthesis sets
-CONTEXTS within 48 to 80 to come nearest 50,000. If the count is still off,
-the planned size is corrected here with its reason. No function is cut and
-nothing is added to reach a size.
+The unit figures come from synthesizing each unit alone, before the timing
+and size changes of runs r01 and r02, so they do not add up to the block's
+count exactly. CONTEXTS is set to 48, the nearest to 50,000 within 48 to
+80, and the block still has about 99,600 cells. The planned size is
+therefore corrected to about 100,000 cells. The tracking units account for
+most of the difference: every allocation is compared with the ranges of all
+eight invalidations, every accepted invalidation with all 32 miss entries,
+and each of the 512 descriptor slots keeps its invalidation index and flags
+in flops. The plan assumed about one logic cell per flop there, and the
+counting rules that the protocol models require take about three. No
+function is cut and nothing is added to reach a size.
 
 Clock, power and scan
 ---------------------

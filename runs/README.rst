@@ -1,0 +1,44 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at the SS corner
+(0.63 V, 100 C) after placement, with ideal clocks, scan flops and clock
+gates in, 5% derates and 35 ps setup uncertainty. Overflow is the global
+router's estimate on the placed database. No run has reached detailed
+routing yet, so there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells (synthesis)
+     - WNS func / shift (ps)
+     - TNS func (ps)
+     - Hold (ps, ideal)
+     - Overflow
+     - DRC
+     - Core area (um2)
+   * - r01
+     - 7720074 (RTL), flow before 99b0a37
+     - detailed placement
+     - 101,788
+     - -259.8 / +837.9
+     - -67,177
+     - +20.5
+     - not measured
+     - not run
+     - 44,296 (trial outline)
+   * - r02
+     - caee40a
+     - detailed placement
+     - 99,586
+     - -65.9 / +833.2
+     - -294.9
+     - +20.4
+     - 0
+     - not run
+     - 48,386
+
+Records: ``r01_first_placement.rst`` and ``r02_clean_placement.rst``.

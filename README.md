@@ -8,15 +8,60 @@ tracks every translation that a DMA engine still holds, and completes the
 host's invalidations in arrival order once nothing they cover is in use. It is
 implemented flat in ASAP7 at 900 MHz, with 12 SRAM macros.
 
-The design is not signed off. Its status is given below.
+The design is not signed off. It has been built through detailed placement;
+clock tree, routing, GDS and the whole sign-off run are still to come.
+
+![Placed layout, run r02](runs/r02/placed.png)
+
+The picture is the placed block of run r02: the west band holds the four
+port slices with their descriptor macros, the two rows of bank macros face
+their bank channels, and the central channel runs west to east between the
+rows.
 
 ## Targets and measured results
 
-(filled in from runs/)
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| translation hit latency | 8 cycles at most | 7 cycles | r02, caee40a (bench) |
+| throughput, four ports on distinct banks | 4,000 per 1,000 cycles | 4,000 | r02, caee40a (bench) |
+| sustained throughput, uniform traffic, 2% misses, 100-cycle fills | 2,500 per 1,000 cycles at least | 2,920 | r02, caee40a (bench) |
+| PASID-wide sweep, invalidation to completion | 264 cycles at most | 263 | r02, caee40a (bench) |
+| mutants caught, all / control | 85% / 70% | 90% / 75% | r02, caee40a |
+| size | about 50,000 cells (planned size corrected to about 100,000, see the specification) | 99,586 cells at synthesis, CONTEXTS 48 | r02, caee40a |
+| starting utilization | 54% | 53.98%, die 183.2 x 274.8 um | r02, caee40a |
+| SLVT share | 25% of cells at most | 7.6% after placement | r02, caee40a |
+| placed setup WNS at SS, func (stage target) | -56 ps or better | -65.9 ps (TNS -294.9 ps) | r02, caee40a |
+| placed setup WNS at SS, shift | 0 or better | +833.2 ps | r02, caee40a |
+| global route overflow after placement | 0 | 0 | r02, caee40a |
+| routed setup and hold at SS and FF, both modes | no negative slack | not run | |
+| clk_core insertion delay | 350 ps at most | not run | |
+| static IR drop at 1.25 times power-virus power | 3% at most | not run | |
+| DRC and LVS | clean | not run | |
 
 ## What is closed and what is open
 
-(filled in from runs/)
+Closed: the specification, the interface and the review table; the protocol
+models (both pass with the specified rules, and every weaker rule from the
+reviews gives a counterexample); the RTL of every unit at full size; the
+testbench, whose eleven runs pass on the RTL with the four bench goals met;
+mutants above their bars; constraints for both modes, which the early
+sign-off passes on the placed database; the flow to detailed placement on
+the planned floorplan; and the own floorplan, constraint, SLVT and bump
+checks, each shown failing on a bad input in `tests/cases/`.
+
+Open:
+- Placed WNS in func is -65.9 ps against the stage target of -56 ps, on the
+  in-flight tracker's allocation compare (runs/r02_clean_placement.rst).
+- The protocol models require that a directory disable marks every lookup
+  already queued for that context. The RTL checks ENABLE again at issue
+  only, which the models show is not enough when a lookup waits behind the
+  miss credit across a repoint. The bench's case for it passes, but it has
+  not been established that the case reaches the failing order.
+- Eight mutants survive (listed in the r02 sign-off report) and want better
+  tests, although the bars are met.
+- Scan chains are not stitched, and clock tree, routing, GDS, power, IR and
+  the whole sign-off run have not been done. Coverage is not measured yet.
+- RTL freeze has not been declared.
 
 ## Building
 
