@@ -55,7 +55,7 @@ First review
      - Each port offers its two oldest entries (one more pipeline stage,
        latency 7). The miss table has 32 entries. The sustained figure is
        stated at 2% misses and 100-cycle fills.
-     - Reference model (planned), ``+test=workload``
+     - Throughput model (``make -C model throughput``, 2,920 per 1,000 cycles), ``+test=workload`` (2,920 in run r02)
        (``uniform_per_kcycle``)
    * - R5
      - Port 0 streams hits while its own miss is filled. The pipeline has
@@ -96,7 +96,7 @@ First review
      - Minor
      - The macro branch keeps at least 45 ps at FF, and hold cells for the
        rest are budgeted in the bank channels.
-     - Hold at FF in the first routed run (planned)
+     - Hold at FF in the first routed run (not run yet)
    * - R10
      - Valid and LRU flops with their decoders, and the drain flags, were
        underestimated. The total is near 57,000 cells, above 50,000 even at
@@ -104,7 +104,7 @@ First review
      - Minor
      - The estimate is corrected. Trial synthesis sets CONTEXTS, and the
        planned size is corrected with its reason if still off.
-     - Trial synthesis record (planned)
+     - Runs r01 and r02 (99,586 cells at CONTEXTS 48; planned size corrected to about 100,000)
    * - R11
      - The power virus as first written cannot run, because a sweep holds
        every tag macro and no lookup shares a bank cycle with it.
@@ -112,7 +112,7 @@ First review
      - The virus alternates sweeps with 256 cycles of full traffic, and its
        window covers the higher-power of a whole period and the traffic
        phase.
-     - ``+test=virus``, power report (planned)
+     - ``+test=virus``; the power report is not run yet
    * - R12
      - Smaller cases: a request on a slot still in flight, a retire of a
        slot not in flight, fault fills, a request at the edge of a reset,
@@ -238,4 +238,17 @@ Found while writing the interface
        that invalidation, so the completion waits for its descriptor's
        retire. The protocol model found that leaving it uncounted lets the
        context be marked clean with the descriptor open.
-     - ``+test=directory`` (case planned), protocol model (planned)
+     - ``+test=directory`` (D1 case), protocol models (switch FLAW_ACTIVE_MISS_UNCOUNTED)
+   * - D2
+     - A lookup of context 3 waits in its issue queue behind the miss
+       credit. Software disables entry 3, a PASID-wide invalidation of it
+       completes and marks it clean, and entry 3 is given another PASID and
+       enabled again. The lookup then issues, finds ENABLE set, and caches
+       the old PASID's translation under the new PASID's context.
+     - Serious
+     - A disable marks every lookup already queued for the context, and a
+       marked lookup is answered with a fault when it issues. Found by the
+       protocol models (the issue-time check alone gives a counterexample).
+       Not yet in the RTL, which has the issue-time check only.
+     - Protocol models; ``+test=directory`` (case 12), which passes on the
+       current RTL without showing that it reaches the failing order
