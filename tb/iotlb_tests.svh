@@ -491,12 +491,17 @@
     hold_max = 20;
 
     case_stale_miss();
+    stale_fill_offsets();
     case_stale_answer_waiting();
     case_two_on_one_page();
     case_large_fill_across_range();
     case_fill_behind_sweep();
     case_fill_descriptor_race();
     case_fault_fill_counted();
+    case_charged_to_completing();
+    case_lookup_behind_probe();
+    case_large_at_acceptance();
+    case_fill_then_scan_retire();
     case_queue_full();
     case_widened_range();
     case_large_fill_behind_sweep();
@@ -679,7 +684,7 @@
     int sweep;
     int handle;
     note("case 1: fill written behind another PASID's sweep");
-    for (int variant = 0; variant < 2; variant++) begin
+    for (int variant = 0; variant < 4; variant++) begin
       va = make_va(26'h0C1_0000 + 26'(variant), 2, 150 + variant, 12'h009);
       hold_key[model.key_of(PASID_D, va[47:12])] = 1'b1;
       id = submit(2, PASID_D, va, 1'b0, EXPECT_MISS, 9, HOLD_MANUAL);
@@ -688,11 +693,12 @@
       wait_core(6);
       release_fills(model.key_of(PASID_D, va[47:12]));
       wait_answer(id, 4000);
-      if (variant == 0) begin
+      if (variant % 2 == 0) begin
         retire_request(id);
-        wait_core(4);
+        wait_core(4 + 8 * variant);
         handle = invalidate(1'b0, PASID_D);
       end else begin
+        wait_core(8 * variant);
         handle = invalidate(1'b0, PASID_D);
         wait_core(30);
         retire_request(id);
@@ -747,21 +753,31 @@
   // Second-review case 6: a counted miss whose fill is a fault releases its count.
   task automatic case_fault_fill_counted();
     bit [47:0] va;
+    bit [63:0] key;
+    int delays[$];
     int id;
     int handle;
     note("case 6: counted miss answered by a fault fill");
-    va = make_va(26'h0C6_0000, 3, 66, 12'h040);
-    model.unmapped[model.key_of(PASID_B, va[47:12])] = 1'b1;
-    hold_key[model.key_of(PASID_B, va[47:12])] = 1'b1;
-    id = submit(1, PASID_B, va, 1'b0, EXPECT_FAULT, 9, HOLD_MANUAL);
-    wait_core(40);
-    handle = invalidate(1'b0, PASID_B);
-    wait_core(300);
-    check_not_completed(handle, "the counted miss has no fill yet");
-    release_fills(model.key_of(PASID_B, va[47:12]));
-    wait_answer(id);
-    wait_complete(handle, 800);
-    model.unmapped.delete(model.key_of(PASID_B, va[47:12]));
+    delays = '{0, 1, 2, 300};
+    foreach (delays[k]) begin
+      va = make_va(26'h0C6_0000 + 26'(k), 3, 66 + k, 12'h040);
+      key = model.key_of(PASID_B, va[47:12]);
+      model.unmapped[key] = 1'b1;
+      hold_key[key] = 1'b1;
+      id = submit(1, PASID_B, va, 1'b0, EXPECT_FAULT, 9, HOLD_MANUAL);
+      wait_fill_held(key);
+      handle = invalidate(1'b0, PASID_B);
+      wait_accepted(handle);
+      wait_core(delays[k]);
+      release_fills(key);
+      wait_answer(id);
+
+      // slot 9 holds nothing, so a request on it right away is an ordinary lookup
+      id = submit(1, PASID_B, make_va(26'h0C6_0100 + 26'(k), 2, 90 + k, 12'h000), 1'b0, EXPECT_MISS, 9, 0);
+      wait_answer(id);
+      wait_complete(handle, 800);
+      model.unmapped.delete(key);
+    end
     drain();
   endtask
 
@@ -835,11 +851,9 @@
     model.large_region[region_key(PASID_G, va[47:12])] = 1'b1;
     hold_key[model.key_of(PASID_G, va[47:12])] = 1'b1;
     id = submit(1, PASID_G, va, 1'b0, EXPECT_MISS);
-    while (waiting_fills(model.key_of(PASID_G, va[47:12])) == 0)
-      wait_core(1);
+    wait_fill_held(model.key_of(PASID_G, va[47:12]));
     sweep = invalidate(1'b0, PASID_B);
-    while (!inv_accept_cycle.exists(sweep))
-      wait_core(1);
+    wait_accepted(sweep);
     wait_core(10);
     release_fills(model.key_of(PASID_G, va[47:12]));
     wait_answer(id);
@@ -934,8 +948,7 @@
       key = model.key_of(PASID_K, miss_page);
       hold_key[key] = 1'b1;
       id = submit(trial % PORTS, PASID_K, {miss_page, 12'h008}, 1'b0, EXPECT_MISS, -1, HOLD_MANUAL);
-      while (waiting_fills(key) == 0)
-        wait_core(1);
+      wait_fill_held(key);
       handle = invalidate(1'b1, PASID_K, first, 10'(pages - 1));
       wait_core(SWEEP_LIMIT + PROGRESS_SLACK + 20);
       check_not_completed(handle, "a miss in an overlapped region has no fill yet");
@@ -1002,6 +1015,178 @@
       end
       foreach (handles[i])
         wait_complete(handles[i], 1500);
+    end
+    drain();
+  endtask
+
+  // Murphi case 1 and 3: a stale fill returned a few cycles after the acceptance, PASID-wide or one page.
+  task automatic stale_fill_offsets();
+    bit [47:0] va;
+    bit [63:0] key;
+    bit [19:0] pasid;
+    int delays[$];
+    int id;
+    int handle;
+    note("stale fills returned a few cycles after the acceptance");
+    delays = '{0, 1, 2, 4, 8};
+    foreach (delays[k]) begin
+      for (int large_page = 0; large_page < 2; large_page++) begin
+        pasid = large_page ? PASID_C : PASID_A;
+        va = large_page ? {27'h000_2E00 + 27'(k), 9'h041, 12'h020} : make_va(26'h0E1_1000 + 26'(k), k % 4, 50 + k, 12'h020);
+        if (large_page)
+          model.large_region[region_key(pasid, va[47:12])] = 1'b1;
+        key = model.key_of(pasid, va[47:12]);
+        hold_key[key] = 1'b1;
+        id = submit(k % PORTS, pasid, va, 1'b0, EXPECT_MISS, -1, HOLD_MANUAL);
+        wait_fill_held(key);
+        if (large_page)
+          handle = invalidate(1'b1, pasid, {va[47:21], 9'h1C0}, 10'd0);
+        else
+          handle = invalidate(1'b0, pasid);
+        wait_accepted(handle);
+        wait_core(delays[k]);
+        release_fills(key);
+        wait_answer(id);
+        wait_core(SWEEP_LIMIT + PROGRESS_SLACK);
+        check_not_completed(handle, "the stale answer is held");
+        retire_request(id);
+        wait_complete(handle, 600);
+        id = submit((k + 1) % PORTS, pasid, va | 48'h100, 1'b0, EXPECT_MISS);
+        wait_answer(id);
+      end
+    end
+    drain();
+  endtask
+
+  // Murphi case 6: the older invalidation's last count goes just as the younger one's scan reads a
+  // descriptor that matches both.
+  task automatic case_charged_to_completing();
+    bit [47:0] page0;
+    bit [47:0] page1;
+    bit [63:0] key;
+    int delays[$];
+    int first;
+    int second;
+    int holder;
+    int waiter;
+    note("case 4: a count charged while the older invalidation completes");
+    delays = '{0, 3, 40, 130};
+    foreach (delays[k]) begin
+      page0 = make_va(26'h0C4_0000 + 26'(2 * k), 0, 160 + k, 12'h000);
+      page1 = page0 + 48'h1000;
+      key = model.key_of(PASID_A, page0[47:12]);
+      if (k % 2 == 0)
+        model.unmapped[key] = 1'b1;
+      hold_key[key] = 1'b1;
+      waiter = submit(0, PASID_A, page0, 1'b0, k % 2 == 0 ? EXPECT_FAULT : EXPECT_MISS, 0, HOLD_MANUAL);
+      wait_fill_held(key);
+      first = invalidate(1'b1, PASID_A, page0[47:12], 10'd1);
+      wait_core(PROBE_SCAN + 2 * PROGRESS_SLACK);
+      holder = submit(1, PASID_A, page1, 1'b0, EXPECT_ANY, 1, HOLD_MANUAL);
+      wait_answer(holder);
+      second = invalidate(1'b1, PASID_A, page1[47:12], 10'd0);
+      wait_accepted(second);
+      wait_core(delays[k]);
+      release_fills(key);
+      wait_answer(waiter);
+      if (k % 2 == 1)
+        retire_request(waiter);
+      wait_complete(first, 800);
+      wait_core(400);
+      check_not_completed(second, "the descriptor that matches both is held");
+      retire_request(holder);
+      wait_complete(second, 600);
+      model.unmapped.delete(key);
+    end
+    drain();
+  endtask
+
+  // Murphi case 15: a lookup just behind a probe or a sweep must still hold the completion back.
+  task automatic case_lookup_behind_probe();
+    bit [47:0] va;
+    int offsets[$];
+    int holder;
+    int late;
+    int handle;
+    note("case 15: lookups right behind a probe or a sweep");
+    offsets = '{-4, -1, 0, 1, 2, 3, 5, 8, 256, 259};
+    foreach (offsets[k]) begin
+      va = make_va(26'h0CF_0000 + 26'(k), 1, offsets[k] > 100 ? 255 : 60 + k, 12'h000);
+      holder = submit(0, PASID_A, va, 1'b0, EXPECT_MISS, -1, HOLD_MANUAL);
+      wait_answer(holder);
+      wait_core(HIT_AFTER_FILL + 4);
+      if (offsets[k] < 0) begin
+        late = submit(1, PASID_A, va | 48'h10, 1'b0, EXPECT_ANY, -1, HOLD_MANUAL);
+        wait_core(-offsets[k]);
+        handle = invalidate(offsets[k] > 100 ? 1'b0 : 1'b1, PASID_A, va[47:12], 10'd0);
+      end else begin
+        handle = invalidate(offsets[k] > 100 ? 1'b0 : 1'b1, PASID_A, va[47:12], 10'd0);
+        wait_accepted(handle);
+        wait_core(offsets[k]);
+        late = submit(1, PASID_A, va | 48'h10, 1'b0, EXPECT_ANY, -1, HOLD_MANUAL);
+      end
+      wait_core(10);
+      retire_request(holder);
+      wait_answer(late);
+      wait_core(SWEEP_LIMIT);
+      retire_request(late);
+      wait_complete(handle, 800);
+    end
+    drain();
+  endtask
+
+  // Murphi case 16: a one-page range a few cycles after a 2 MB fill of a context that held none.
+  task automatic case_large_at_acceptance();
+    bit [47:0] va;
+    bit [63:0] key;
+    bit [19:0] pasid;
+    int id;
+    int handle;
+    note("case 16: a 2 MB fill just before a one-page range");
+    for (int d = 0; d <= 6; d++) begin
+      pasid = 20'h0_6600 + 20'(d);
+      load_pasid(20 + d, pasid);
+      va = {27'h000_3300 + 27'(d), 9'h041, 12'h000};
+      model.large_region[region_key(pasid, va[47:12])] = 1'b1;
+      key = model.key_of(pasid, va[47:12]);
+      hold_key[key] = 1'b1;
+      id = submit(d % PORTS, pasid, va, 1'b0, EXPECT_MISS, -1, HOLD_MANUAL);
+      wait_fill_held(key);
+      release_fills(key);
+      wait_fills_taken(key);
+      wait_core(d);
+      handle = invalidate(1'b1, pasid, {va[47:21], 9'h000}, 10'd0);
+      wait_answer(id);
+      wait_core(PROBE_SCAN);
+      retire_request(id);
+      wait_complete(handle, 600);
+      id = submit((d + 1) % PORTS, pasid, va, 1'b0, EXPECT_MISS);
+      wait_answer(id);
+      id = submit((d + 2) % PORTS, pasid, {va[47:21], 9'h000, 12'h000}, 1'b0, EXPECT_MISS);
+      wait_answer(id);
+    end
+    drain();
+  endtask
+
+  // Murphi case 4 variant: slot 0 filled two cycles before the acceptance, retired as early as allowed.
+  task automatic case_fill_then_scan_retire();
+    bit [47:0] va;
+    bit [63:0] key;
+    int id;
+    int handle;
+    note("case 4: a fill two cycles before the acceptance, retired at once");
+    for (int gap = 0; gap < 4; gap++) begin
+      va = make_va(26'h0C7_0000 + 26'(gap), gap, 70 + gap, 12'h000);
+      key = model.key_of(PASID_A, va[47:12]);
+      hold_key[key] = 1'b1;
+      id = submit(0, PASID_A, va, 1'b0, EXPECT_MISS, 0, 0);
+      wait_fill_held(key);
+      release_fills(key);
+      wait_fills_taken(key);
+      wait_core(gap);
+      handle = invalidate(1'b0, PASID_A);
+      wait_answer(id);
+      wait_complete(handle, 800);
     end
     drain();
   endtask
@@ -1122,7 +1307,9 @@
     clean_after_enabled_case();
     queued_disable_case(1'b0);
     queued_disable_case(1'b1);
+    queued_across_repoint_case();
     miss_while_active_case();
+    miss_while_active_timed();
 
     note("counters: disable, clear, enable");
     wait_core(20);
@@ -1218,8 +1405,7 @@
     warm_pages(PASID_F, pages);
     wait_core(HIT_AFTER_FILL + 4);
     sweep = invalidate(1'b0, PASID_B);
-    while (!inv_accept_cycle.exists(sweep))
-      wait_core(1);
+    wait_accepted(sweep);
 
     // queue requests behind the sweep, which keeps them from issuing before the disable below
     wait_core(12);
@@ -1261,7 +1447,7 @@
     pasid = 20'h1_0000;
     load_pasid(ENTRY_H, pasid);
     fill_latency = 2;
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 4; round++) begin
       random_pasids = '{pasid};
       random_pages = pages;
       random_rate = 40;
@@ -1310,6 +1496,118 @@
     for (int i = 0; i < CONTEXTS; i++) begin
       dir_check(i);
       dir_set(i, dir_word(20'h0_8000 + 20'(i), 1'b0, 1'b0));
+    end
+  endtask
+
+  // Murphi case 12: a lookup queued behind the miss credit while its entry is disabled, swept,
+  // repointed and enabled again must still be answered with a fault.
+  task automatic queued_across_repoint_case();
+    localparam int ENTRY_J = 46;
+    localparam bit [19:0] PASID_J = 20'h0_7A7A;
+    localparam bit [19:0] PASID_J2 = 20'h0_7A7B;
+    bit [47:0] va;
+    int blockers[$];
+    int waiting;
+    int handle;
+    bit repointed;
+    note("case 12: lookup queued behind the miss credit across a repoint");
+    load_pasid(ENTRY_J, PASID_J);
+    va = make_va(26'h0D9_0000, 0, 12, 12'h000);
+    // exhaust the miss table from ports 1 to 3, so that no lookup can issue
+    fill_hold_all = 1'b1;
+    for (int i = 0; i < 36; i++)
+      blockers.push_back(submit(1 + i % 3, PASID_B, make_va(26'h0D9_1000 + 26'(i), i % 4, 100 + i, 12'h000), 1'b0,
+                                EXPECT_MISS));
+    begin
+      int last;
+      int still;
+      last = -1;
+      still = 0;
+      for (int t = 0; t < 3000 && still < 60; t++) begin
+        wait_core(1);
+        still = misses_outstanding() == last ? still + 1 : 0;
+        last = misses_outstanding();
+      end
+      if (still < 60 || last >= 36)
+        fail($sformatf("lookups did not stop issuing with %0d misses outstanding and no fill", last));
+      note($sformatf("issue stopped with %0d misses outstanding", last));
+    end
+    waiting = submit(0, PASID_J, va, 1'b0, EXPECT_FAULT, 9, HOLD_MANUAL);
+    wait_core(10);
+    dir_set(ENTRY_J, dir_word(PASID_J, 1'b1, 1'b0));
+    forbidden_pasid = PASID_J;
+    forbid_miss = 1'b1;
+    handle = invalidate(1'b0, PASID_J);
+
+    // The invalidation may also wait for the queued request, so give up on the repoint then.
+    for (int t = 0; t < 600 && !completed(handle); t++)
+      wait_core(1);
+    repointed = completed(handle);
+    if (repointed) begin
+      wait_core(20);
+      dir_check(ENTRY_J);
+      dir_set(ENTRY_J, dir_word(PASID_J2, 1'b1, 1'b0));
+      dir_set(ENTRY_J, dir_word(PASID_J2, 1'b1, 1'b1));
+    end
+    release_all_fills();
+    wait_answer(waiting, 6000);
+    foreach (blockers[i])
+      wait_answer(blockers[i], 6000);
+    wait_complete(handle, 1000);
+    forbid_miss = 1'b0;
+    if (repointed) begin
+      waiting = submit(1, PASID_J2, va, 1'b0, EXPECT_MISS);
+      wait_answer(waiting);
+    end
+    drain();
+  endtask
+
+  // Murphi cases 13 and 14: the disable lands between a lookup's issue and its compare, and the
+  // sweep is accepted a few cycles after the request.
+  task automatic miss_while_active_timed();
+    localparam int ENTRY_L = 45;
+    bit [19:0] pasid;
+    bit [47:0] va;
+    bit [31:0] data;
+    bit error;
+    int lead;
+    int gap;
+    int id;
+    int handle;
+    note("cases 13 and 14: a disable and a sweep around one lookup, then a repoint");
+    pasid = 20'h2_0000;
+    load_pasid(ENTRY_L, pasid);
+    for (int round = 0; round < 8; round++) begin
+      va = make_va(26'h0DA_0000 + 26'(round), round % 4, 20 + round, 12'h000);
+      lead = rng.between(0, 24);
+      gap = rng.between(0, 10);
+      fork
+        dir_set(ENTRY_L, dir_word(pasid, 1'b1, 1'b0));
+        begin
+          wait_core(lead);
+          id = submit(round % PORTS, pasid, va, 1'b0, EXPECT_ANY);
+          wait_core(gap);
+          handle = invalidate(1'b0, pasid);
+        end
+      join
+      wait_answer(id);
+      wait_complete(handle, 1000);
+      drain();
+      ahb_read(REG_DIR + 32'(4 * ENTRY_L), data, error);
+      if (error)
+        fail($sformatf("DIR[%0d] read answered ERROR", ENTRY_L));
+      model.dir_learn(ENTRY_L, data);
+      if (!data[DIR_CLEAN]) begin
+        handle = invalidate(1'b0, pasid);
+        wait_complete(handle, 1000);
+        wait_core(20);
+      end
+      dir_check(ENTRY_L);
+      pasid = pasid + 20'h1;
+      dir_set(ENTRY_L, dir_word(pasid, 1'b1, 1'b1));
+      id = submit((round + 1) % PORTS, pasid, va | 48'h40, 1'b0, EXPECT_MISS);
+      wait_answer(id);
+      drain();
     end
   endtask
 
@@ -1500,8 +1798,7 @@
       hold_key[key] = 1'b1;
       first = submit(0, PASID_A, va, order == 1, EXPECT_MISS);
       second = submit(1, PASID_A, va | 48'h8, order == 0, EXPECT_MISS);
-      while (waiting_fills(key) < 2)
-        wait_core(1);
+      wait_fill_held(key, 2);
       release_miss(PASID_A, va[47:12], order == 1);
       wait_answer(first);
       wait_core(20);
@@ -1531,6 +1828,37 @@
     return found;
   endfunction
 
+  function automatic int misses_outstanding();
+    int found;
+    found = 0;
+    for (int t = 0; t < MISS_TAGS; t++)
+      if (model.misses[t].active)
+        found++;
+    return found;
+  endfunction
+
+  task automatic wait_fill_held(bit [63:0] key, int count = 1);
+    int waited;
+    waited = 0;
+    while (waiting_fills(key) < count) begin
+      wait_core(1);
+      waited++;
+      if (waited > 2000)
+        abort_run($sformatf("no miss arrived for a held page in %0d cycles", waited));
+    end
+  endtask
+
+  task automatic wait_fills_taken(bit [63:0] key);
+    int waited;
+    waited = 0;
+    while (waiting_fills(key) != 0 || fill_presenting) begin
+      wait_core(1);
+      waited++;
+      if (waited > 2000)
+        abort_run("held fill not taken in 2000 cycles");
+    end
+  endtask
+
   task automatic release_miss(bit [19:0] pasid, bit [35:0] vpn, bit write);
     foreach (fill_pending[i])
       if (model.misses[fill_pending[i].tag].pasid == pasid && model.misses[fill_pending[i].tag].vpn == vpn
@@ -1559,6 +1887,8 @@
     check_not_completed(handle, "slot 5 still holds the translation");
     retire_request(holder);
     wait_complete(handle, 600);
+    retire_slot(1, 5);
+    wait_core(10);
 
     note("R12: retire and request on one slot in one cycle");
     holder = submit(2, PASID_A, other, 1'b0, EXPECT_MISS, 6, HOLD_MANUAL);

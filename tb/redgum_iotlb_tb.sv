@@ -302,6 +302,8 @@ module redgum_iotlb_tb;
   bit [127:0] stray_fills[$];
   longint fill_accept_wait_max = 0;
   miss_order_t miss_order[$];
+  bit forbid_miss = 1'b0;
+  bit [19:0] forbidden_pasid = '0;
   bit miss_stalled = 1'b0;
   bit [60:0] miss_stalled_fields;
 
@@ -537,6 +539,8 @@ module redgum_iotlb_tb;
 
     if (!(host_miss_valid && host_miss_ready))
       return;
+    if (forbid_miss && host_miss_pasid == forbidden_pasid)
+      fail($sformatf("miss for PASID %05h after its entry was disabled with the lookup still queued", forbidden_pasid));
     if (miss_order.size() > 0) begin
       if (miss_order[0].pasid != host_miss_pasid || miss_order[0].vpn != host_miss_vpn)
         fail($sformatf("miss for PASID %05h VPN %09h, expected PASID %05h VPN %09h next", host_miss_pasid,
@@ -1066,6 +1070,17 @@ module redgum_iotlb_tb;
   function automatic bit completed(int handle);
     return inv_done_cycle.exists(handle);
   endfunction
+
+  task automatic wait_accepted(int handle, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!inv_accept_cycle.exists(handle)) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > limit)
+        abort_run($sformatf("invalidation %0d not accepted in %0d cycles", handle, limit));
+    end
+  endtask
 
   task automatic wait_complete(int handle, int limit = 3000);
     int waited;
