@@ -41,4 +41,20 @@ routing yet, so there is no DRC count.
      - not run
      - 48,386
 
+   * - r03
+     - 1a29b2c
+     - global placement (CI from an empty clone)
+     - 99,586
+     - not reported
+     - not reported
+     - not reported
+     - not measured
+     - not run
+     - 48,386
+
+r03 checked the landing commit: ``.ci/run`` passed in 19 minutes (bench 15
+of 15, mutants 26 of 30 and 15 of 20, flow to global placement with its own
+checks, 15 bad inputs failing as they must). The RTL and flow are those of
+r02, so its placed figures stand.
+
 Records: ``r01_first_placement.rst`` and ``r02_clean_placement.rst``.

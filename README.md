@@ -26,7 +26,7 @@ rows.
 | throughput, four ports on distinct banks | 4,000 per 1,000 cycles | 4,000 | r02, caee40a (bench) |
 | sustained throughput, uniform traffic, 2% misses, 100-cycle fills | 2,500 per 1,000 cycles at least | 2,920 | r02, caee40a (bench) |
 | PASID-wide sweep, invalidation to completion | 264 cycles at most | 263 | r02, caee40a (bench) |
-| mutants caught, all / control | 85% / 70% | 90% / 75% | r02, caee40a |
+| mutants caught, all / control | 85% / 70% | 86.7% / 75% (26 of 30, 15 of 20) | r03, 1a29b2c (90% / 75% in r02, caee40a) |
 | size | about 50,000 cells (planned size corrected to about 100,000, see the specification) | 99,586 cells at synthesis, CONTEXTS 48 | r02, caee40a |
 | starting utilization | 54% | 53.98%, die 183.2 x 274.8 um | r02, caee40a |
 | SLVT share | 25% of cells at most | 7.6% after placement | r02, caee40a |
@@ -57,8 +57,9 @@ Open:
   only, which the models show is not enough when a lookup waits behind the
   miss credit across a repoint. The bench's case for it passes, but it has
   not been established that the case reaches the failing order.
-- Eight mutants survive (listed in the r02 sign-off report) and want better
-  tests, although the bars are met.
+- Four mutants of the general draw and five in control logic survive in
+  r03 and want better tests, although the bars are met; 26 of 30 is one
+  catch above the bar.
 - Scan chains are not stitched, and clock tree, routing, GDS, power, IR and
   the whole sign-off run have not been done. Coverage is not measured yet.
 - RTL freeze has not been declared.
