@@ -249,6 +249,8 @@ Found while writing the interface
      - A disable marks every lookup already queued for the context, and a
        marked lookup is answered with a fault when it issues. Found by the
        protocol models (the issue-time check alone gives a counterexample).
-       Not yet in the RTL, which has the issue-time check only.
-     - Protocol models; ``+test=directory`` (case 12), which passes on the
-       current RTL without showing that it reaches the failing order
+       In the RTL, the directory reports each falling ENABLE and every
+       request port marks its queued lookups of that context.
+     - Protocol models; ``+test=directory`` (case D2). The run prints
+       whether the sweep completed with the lookup still queued, which is
+       the failing order

@@ -110,7 +110,7 @@ module iotlb_inflight (
     reg [2:0]   write_carried_index;
     reg         write_killed;
     reg [7:0]   write_match;
-    reg         write_active;
+    reg [7:0]   write_live;
 
     // Scan pipeline
     reg         scan_active;
@@ -185,22 +185,24 @@ module iotlb_inflight (
         end
     endgenerate
 
-    // Pick the oldest match of the write stage, counting from the head of the queue
-    wire [15:0] match_twice = {write_match, write_match};
-    wire [7:0]  match_from_head = match_twice[{1'b0, inv_head} +: 8];
-    reg  [2:0]  oldest_offset;
+    // Pick the oldest match of the write stage: the lowest at or above the head of the queue,
+    // else the lowest below it. This avoids a rotate and an add on the way to 128 slots.
+    wire [7:0]  head_and_above = 8'hFF << inv_head;
+    wire [7:0]  match_above = write_match & head_and_above;
+    wire [7:0]  match_pool = (|match_above) ? match_above : write_match;
+    wire [7:0]  match_first = match_pool & ~(match_pool - 8'd1);
+    reg  [2:0]  oldest;
     always @(*) begin : pick
         integer i;
-        oldest_offset = 3'd0;
-        for (i = 7; i >= 0; i = i - 1) begin
-            if (match_from_head[i]) begin
-                oldest_offset = i[2:0];
-            end
+        oldest = 3'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            oldest = oldest | ({3{match_first[i]}} & i[2:0]);
         end
     end
 
-    // A fill descriptor brings the count of its miss, and is counted here only if it has none
-    wire [2:0] oldest = inv_head + oldest_offset;
+    // A fill descriptor brings the count of its miss, and is counted here only if it has none.
+    // The matches with active invalidations are combined after the register, off the compare path.
+    wire       write_active = |write_live;
     wire       write_dropped = write_fill & (write_killed | retire_writing);
     wire       write_flags = write_valid & ~write_dropped;
     wire       count_now = write_flags & write_active & ~write_carried;
@@ -250,7 +252,7 @@ module iotlb_inflight (
         write_carried_index <= fill_counted ? fill_index : scan_target;
         write_killed <= ~hit_valid & retire_q & (retire_slot_q == fill_slot);
         write_match <= compare_match;
-        write_active <= |(compare_match & inv_active);
+        write_live <= compare_match & inv_active;
     end
 
     // Hold the fill descriptor until a cycle without a hit

@@ -22,6 +22,8 @@ module iotlb_pasid_dir #(
 
     // context state
     output wire [CONTEXTS-1:0] context_enable,
+    output reg                 disable_valid,
+    output reg  [6:0]          disable_context,
     input  wire                set_clean_valid,
     input  wire [6:0]          set_clean_context,
     input  wire                set_large_valid,
@@ -229,6 +231,20 @@ module iotlb_pasid_dir #(
                 end
             end
         end
+    end
+
+    // Report a context whose ENABLE falls, in the cycle after the write takes effect. Lookups
+    // searched before that edge saw the entry enabled, and the ports mark them.
+    always @(posedge clk) begin
+        if (reset) begin
+            disable_valid <= 1'b0;
+        end else begin
+            disable_valid <= commit & selected[21] & ~load_entry_enable;
+        end
+    end
+
+    always @(posedge clk) begin
+        disable_context <= access_index;
     end
 
     // read an entry back

@@ -25,6 +25,8 @@ module iotlb_req_port #(
 
     // issue conditions
     input  wire [CONTEXTS-1:0] context_enable,
+    input  wire                disable_valid,
+    input  wire [6:0]          disable_context,
     input  wire                issue_ok,
     input  wire                answer_valid,
     input  wire                answer_taken,
@@ -65,6 +67,9 @@ module iotlb_req_port #(
     wire [127:0]     enable_padded;
     wire [2:0]       enabled_now;
     reg  [1:0]       enabled;
+    reg  [3:0]       marked;
+    wire [3:0]       mark_now;
+    reg  [3:0]       marked_next;
     wire             fault_oldest;
     wire             fault_second;
     wire             has_oldest;
@@ -99,6 +104,7 @@ module iotlb_req_port #(
     wire             issue_clock;
     wire             held_clock;
     integer          position;
+    integer          place;
 
     // take a request into the held register
     assign accept = req_valid & req_ready;
@@ -130,8 +136,8 @@ module iotlb_req_port #(
     // check the two oldest entries
     assign has_oldest = count != 3'd0;
     assign has_second = count[2] | count[1];
-    assign fault_oldest = entry[0][0] | ~enabled[0];
-    assign fault_second = entry[1][0] | ~enabled[1];
+    assign fault_oldest = entry[0][0] | ~enabled[0] | mark_now[0];
+    assign fault_second = entry[1][0] | ~enabled[1] | mark_now[1];
 
     assign lookup_allowed = ~hole & issue_ok;
 
@@ -257,6 +263,37 @@ module iotlb_req_port #(
             end else begin
                 enabled[1] <= enabled_now[1];
             end
+        end
+    end
+
+    // Mark every queued lookup of a context that is being disabled, and answer it with a fault
+    // when it issues. ENABLE alone is not enough at issue: a lookup can wait behind the miss
+    // credit while its entry is cleaned, given another PASID and enabled again. A request in the
+    // held register needs no mark, because it is searched again in every cycle until it enters.
+    genvar position_index;
+    generate
+        for (position_index = 0; position_index < 4; position_index = position_index + 1) begin : mark
+            assign mark_now[position_index] = marked[position_index] | (disable_valid & (entry[position_index][7:1] == disable_context));
+        end
+    endgenerate
+
+    always @(*) begin
+        for (place = 0; place < 4; place = place + 1) begin
+            if (insert & (remaining == place[2:0])) begin
+                marked_next[place] = 1'b0;
+            end else if (shift[place]) begin
+                marked_next[place] = (place < 3) & mark_now[(place + 1) % 4];
+            end else begin
+                marked_next[place] = mark_now[place];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            marked <= 4'd0;
+        end else begin
+            marked <= marked_next;
         end
     end
 

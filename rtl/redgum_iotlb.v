@@ -235,6 +235,8 @@ module redgum_iotlb #(
     wire                dir_found;
     wire [6:0]          dir_context;
     wire [CONTEXTS-1:0] context_enable;
+    wire                disable_valid;
+    wire [6:0]          disable_context;
     wire                dir_enable;
     wire                dir_large;
     wire                set_clean_valid;
@@ -266,6 +268,8 @@ module redgum_iotlb #(
         .inv_enable        (dir_enable),
         .inv_large         (dir_large),
         .context_enable    (context_enable),
+        .disable_valid     (disable_valid),
+        .disable_context   (disable_context),
         .set_clean_valid   (set_clean_valid),
         .set_clean_context (set_clean_context),
         .set_large_valid   (large_valid),
@@ -322,6 +326,8 @@ module redgum_iotlb #(
                 .busy_slot      (busy_slot[7*port +: 7]),
                 .busy           (busy[port]),
                 .context_enable (context_enable),
+                .disable_valid  (disable_valid),
+                .disable_context (disable_context),
                 .issue_ok       (issue_ok),
                 .answer_valid   (answer_valid[port]),
                 .answer_taken   (answer_taken[port]),

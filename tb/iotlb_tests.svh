@@ -578,7 +578,7 @@
     drain();
   endtask
 
-  // R2 and second-review case 4: two invalidations on one page with lookups around the second.
+  // R2 and S4: two invalidations on one page with lookups around the second.
   task automatic case_two_on_one_page();
     bit [47:0] va;
     int first;
@@ -677,13 +677,13 @@
     drain();
   endtask
 
-  // Second-review case 1: a fill's bank write waits behind another PASID's sweep.
+  // S1: a fill's bank write waits behind another PASID's sweep.
   task automatic case_fill_behind_sweep();
     bit [47:0] va;
     int id;
     int sweep;
     int handle;
-    note("case 1: fill written behind another PASID's sweep");
+    note("S1: fill written behind another PASID's sweep");
     for (int variant = 0; variant < 4; variant++) begin
       va = make_va(26'h0C1_0000 + 26'(variant), 2, 150 + variant, 12'h009);
       hold_key[model.key_of(PASID_D, va[47:12])] = 1'b1;
@@ -709,14 +709,14 @@
     drain();
   endtask
 
-  // Second-review case 5: a fill for a port that hits every cycle, invalidated as it is taken.
+  // S5: a fill for a port that hits every cycle, invalidated as it is taken.
   task automatic case_fill_descriptor_race();
     bit [47:0] va;
     bit [47:0] pages[$];
     int id;
     int handle;
     int offsets[$];
-    note("case 5: fill descriptor while its port hits every cycle");
+    note("S5: fill descriptor while its port hits every cycle");
     stream_va.delete();
     for (int i = 0; i < 8; i++) begin
       stream_va.push_back(make_va(26'h05C_1000 + 26'(i), i % 4, 210 + i, 12'h000));
@@ -750,14 +750,14 @@
     drain();
   endtask
 
-  // Second-review case 6: a counted miss whose fill is a fault releases its count.
+  // S6: a counted miss whose fill is a fault releases its count.
   task automatic case_fault_fill_counted();
     bit [47:0] va;
     bit [63:0] key;
     int delays[$];
     int id;
     int handle;
-    note("case 6: counted miss answered by a fault fill");
+    note("S6: counted miss answered by a fault fill");
     delays = '{0, 1, 2, 300};
     foreach (delays[k]) begin
       va = make_va(26'h0C6_0000 + 26'(k), 3, 66 + k, 12'h040);
@@ -1019,7 +1019,7 @@
     drain();
   endtask
 
-  // Murphi case 1 and 3: a stale fill returned a few cycles after the acceptance, PASID-wide or one page.
+  // R1 and R3 after the protocol model: a stale fill returned a few cycles after the acceptance.
   task automatic stale_fill_offsets();
     bit [47:0] va;
     bit [63:0] key;
@@ -1047,7 +1047,7 @@
         wait_core(delays[k]);
         release_fills(key);
         wait_answer(id);
-        wait_core(SWEEP_LIMIT + PROGRESS_SLACK);
+        wait_core(large_page ? PROBE_SCAN + PROBE_EXTRA + PROGRESS_SLACK : SWEEP_LIMIT + PROGRESS_SLACK);
         check_not_completed(handle, "the stale answer is held");
         retire_request(id);
         wait_complete(handle, 600);
@@ -1058,8 +1058,8 @@
     drain();
   endtask
 
-  // Murphi case 6: the older invalidation's last count goes just as the younger one's scan reads a
-  // descriptor that matches both.
+  // S4 after the protocol model: the older invalidation's last count goes just as the younger one's
+  // scan reads a descriptor that matches both.
   task automatic case_charged_to_completing();
     bit [47:0] page0;
     bit [47:0] page1;
@@ -1069,7 +1069,7 @@
     int second;
     int holder;
     int waiter;
-    note("case 4: a count charged while the older invalidation completes");
+    note("S4: a count charged while the older invalidation completes");
     delays = '{0, 3, 40, 130};
     foreach (delays[k]) begin
       page0 = make_va(26'h0C4_0000 + 26'(2 * k), 0, 160 + k, 12'h000);
@@ -1101,14 +1101,14 @@
     drain();
   endtask
 
-  // Murphi case 15: a lookup just behind a probe or a sweep must still hold the completion back.
+  // A lookup just behind a probe or a sweep must still hold the completion back (FLAW_SHORT_DRAIN).
   task automatic case_lookup_behind_probe();
     bit [47:0] va;
     int offsets[$];
     int holder;
     int late;
     int handle;
-    note("case 15: lookups right behind a probe or a sweep");
+    note("lookups right behind a probe or a sweep");
     offsets = '{-4, -1, 0, 1, 2, 3, 5, 8, 256, 259};
     foreach (offsets[k]) begin
       va = make_va(26'h0CF_0000 + 26'(k), 1, offsets[k] > 100 ? 255 : 60 + k, 12'h000);
@@ -1128,21 +1128,21 @@
       wait_core(10);
       retire_request(holder);
       wait_answer(late);
-      wait_core(SWEEP_LIMIT);
+      wait_core(offsets[k] > 100 ? SWEEP_LIMIT : PROBE_SCAN + PROBE_EXTRA + PROGRESS_SLACK);
       retire_request(late);
       wait_complete(handle, 800);
     end
     drain();
   endtask
 
-  // Murphi case 16: a one-page range a few cycles after a 2 MB fill of a context that held none.
+  // A one-page range a few cycles after a 2 MB fill of a context that held none (FLAW_LARGE_AT_WRITE).
   task automatic case_large_at_acceptance();
     bit [47:0] va;
     bit [63:0] key;
     bit [19:0] pasid;
     int id;
     int handle;
-    note("case 16: a 2 MB fill just before a one-page range");
+    note("a 2 MB fill just before a one-page range");
     for (int d = 0; d <= 6; d++) begin
       pasid = 20'h0_6600 + 20'(d);
       load_pasid(20 + d, pasid);
@@ -1168,13 +1168,13 @@
     drain();
   endtask
 
-  // Murphi case 4 variant: slot 0 filled two cycles before the acceptance, retired as early as allowed.
+  // R12 after the protocol model: slot 0 filled just before the acceptance, retired as early as allowed.
   task automatic case_fill_then_scan_retire();
     bit [47:0] va;
     bit [63:0] key;
     int id;
     int handle;
-    note("case 4: a fill two cycles before the acceptance, retired at once");
+    note("R12: a fill just before the acceptance, retired at once");
     for (int gap = 0; gap < 4; gap++) begin
       va = make_va(26'h0C7_0000 + 26'(gap), gap, 70 + gap, 12'h000);
       key = model.key_of(PASID_A, va[47:12]);
@@ -1280,7 +1280,7 @@
       wait_answer(ids[i]);
     drain();
 
-    note("case 2: clearing VALID of an entry in use is refused");
+    note("S2: clearing VALID of an entry in use is refused");
     load_pasid(ENTRY_D, PASID_D);
     va = make_va(26'h0D2_0000, 1, 9, 12'h000);
     holder = submit(1, PASID_D, va, 1'b0, EXPECT_MISS, 9, HOLD_MANUAL);
@@ -1344,7 +1344,7 @@
       dir_check(touched[i]);
   endtask
 
-  // Second-review case 3: an entry enabled at the sweep's acceptance must not be marked clean.
+  // S3: an entry enabled at the sweep's acceptance must not be marked clean.
   task automatic clean_after_enabled_case();
     localparam int ENTRY_E = 41;
     localparam bit [19:0] PASID_E = 20'h0_3C3C;
@@ -1353,7 +1353,7 @@
     int holder;
     int id;
     int handle;
-    note("case 3: no clean mark after an invalidation that began while enabled");
+    note("S3: no clean mark after an invalidation that began while enabled");
     load_pasid(ENTRY_E, PASID_E);
     old_page = make_va(26'h0D3_0000, 2, 19, 12'h000);
     new_page = make_va(26'h0D3_0001, 3, 23, 12'h000);
@@ -1412,7 +1412,19 @@
     for (int p = 0; p < PORTS; p++)
       for (int k = 0; k < 2; k++)
         ids.push_back(submit(p, PASID_F, pages[(p + k) % 4] | 48'h10, 1'b0, EXPECT_FAULT));
-    wait_core(2);
+    begin
+      int taken;
+      for (int t = 0; t < 12; t++) begin
+        wait_core(1);
+        taken = 0;
+        foreach (ids[i])
+          if (model.log[ids[i]].accepted)
+            taken++;
+        if (taken == ids.size())
+          break;
+      end
+      note($sformatf("%0d of %0d requests taken before the disable", taken, ids.size()));
+    end
     dir_set(ENTRY_F, dir_word(PASID_F, 1'b1, 1'b0));
     if (enable_again)
       dir_set(ENTRY_F, dir_word(PASID_F, 1'b1, 1'b1));
@@ -1499,8 +1511,8 @@
     end
   endtask
 
-  // Murphi case 12: a lookup queued behind the miss credit while its entry is disabled, swept,
-  // repointed and enabled again must still be answered with a fault.
+  // D2: a lookup queued behind the miss credit while its entry is disabled, swept, repointed and
+  // enabled again must still be answered with a fault.
   task automatic queued_across_repoint_case();
     localparam int ENTRY_J = 46;
     localparam bit [19:0] PASID_J = 20'h0_7A7A;
@@ -1510,7 +1522,7 @@
     int waiting;
     int handle;
     bit repointed;
-    note("case 12: lookup queued behind the miss credit across a repoint");
+    note("D2: lookup queued behind the miss credit across a repoint");
     load_pasid(ENTRY_J, PASID_J);
     va = make_va(26'h0D9_0000, 0, 12, 12'h000);
     // exhaust the miss table from ports 1 to 3, so that no lookup can issue
@@ -1543,6 +1555,8 @@
     for (int t = 0; t < 600 && !completed(handle); t++)
       wait_core(1);
     repointed = completed(handle);
+    note(repointed ? "the sweep completed with the lookup queued, so the entry is repointed"
+                   : "the sweep waits for the queued lookup, so the entry keeps its PASID");
     if (repointed) begin
       wait_core(20);
       dir_check(ENTRY_J);
@@ -1562,8 +1576,8 @@
     drain();
   endtask
 
-  // Murphi cases 13 and 14: the disable lands between a lookup's issue and its compare, and the
-  // sweep is accepted a few cycles after the request.
+  // D1: the disable lands between a lookup's issue and its compare, and the sweep is accepted a
+  // few cycles after the request.
   task automatic miss_while_active_timed();
     localparam int ENTRY_L = 45;
     bit [19:0] pasid;
@@ -1574,7 +1588,7 @@
     int gap;
     int id;
     int handle;
-    note("cases 13 and 14: a disable and a sweep around one lookup, then a repoint");
+    note("D1: a disable and a sweep around one lookup, then a repoint");
     pasid = 20'h2_0000;
     load_pasid(ENTRY_L, pasid);
     for (int round = 0; round < 8; round++) begin
@@ -1722,24 +1736,27 @@
     end
     warm_pages(PASID_C, pages);
     stream_pasid = PASID_C;
-    traffic[0] = TRAFFIC_STREAM;
+    for (int p = 0; p < PORTS; p++)
+      traffic[p] = TRAFFIC_STREAM;
     fill_latency = 6;
     for (int round = 0; round < 24; round++) begin
-      va = make_va(26'h0E6_1000 + 26'(round), round % 4, 100 + round, 12'h000);
       ids.delete();
-      ids.push_back(submit(0, PASID_A, va, 1'b0, EXPECT_MISS, 100 + round % 4, 0));
-      ids.push_back(submit(1, PASID_A, va | 48'h4, 1'b0, EXPECT_ANY, 100 + round % 4, 0));
+      for (int p = 0; p < PORTS; p++) begin
+        va = make_va(26'h0E6_1000 + 26'(round * 4 + p), (round + p) % 4, 100 + round, 12'h000);
+        ids.push_back(submit(p, PASID_A, va, 1'b0, EXPECT_MISS, 100 + round % 4, round % 3));
+      end
       foreach (ids[i])
         wait_answer(ids[i]);
-      wait_core(round % 5);
+      wait_core(round % 5 + 2);
     end
-    traffic[0] = TRAFFIC_NONE;
+    stop_traffic();
     drain();
 
     // the slots must be free again, and nothing may keep an invalidation of their pages waiting
     ids.delete();
-    for (int slot = 100; slot < 104; slot++)
-      ids.push_back(submit(0, PASID_A, make_va(26'h0E6_1000, 0, 100, 12'h000), 1'b0, EXPECT_ANY, slot, 0));
+    for (int p = 0; p < PORTS; p++)
+      for (int slot = 100; slot < 104; slot++)
+        ids.push_back(submit(p, PASID_A, make_va(26'h0E6_1000, 0, 100, 12'h000), 1'b0, EXPECT_ANY, slot, 0));
     foreach (ids[i])
       wait_answer(ids[i]);
     handle = invalidate(1'b0, PASID_A);

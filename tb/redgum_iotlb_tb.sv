@@ -776,9 +776,12 @@ module redgum_iotlb_tb;
     bit ready_now;
     hclk_cycle++;
 
+    // After the first reset, hresp must be 0 from the first edge at which hresetn is seen low.
     if (!hresetn) begin
       ahb_reset_edges++;
       ahb_up_edges = 0;
+      if (ahb_checks && ahb_hresp)
+        fail("hresp 1 while hresetn is asserted");
       if (ahb_reset_edges >= 2) begin
         ahb_checks = 1'b1;
         if (!ahb_hreadyout || ahb_hresp)
