@@ -40,7 +40,6 @@ routing yet, so there is no DRC count.
      - 0
      - not run
      - 48,386
-
    * - r03
      - 1a29b2c
      - global placement (CI from an empty clone)
@@ -51,10 +50,21 @@ routing yet, so there is no DRC count.
      - not measured
      - not run
      - 48,386
+   * - r04
+     - 5437593
+     - detailed placement
+     - 98,786
+     - -38.2 / +805.2
+     - -234.7
+     - +20.6
+     - 0
+     - not run
+     - 48,230
 
 r03 checked the landing commit: ``.ci/run`` passed in 19 minutes (bench 15
 of 15, mutants 26 of 30 and 15 of 20, flow to global placement with its own
 checks, 15 bad inputs failing as they must). The RTL and flow are those of
 r02, so its placed figures stand.
 
-Records: ``r01_first_placement.rst`` and ``r02_clean_placement.rst``.
+Records: ``r01_first_placement.rst``, ``r02_clean_placement.rst`` and
+``r04_queued_marks.rst``.

@@ -11,9 +11,9 @@ implemented flat in ASAP7 at 900 MHz, with 12 SRAM macros.
 The design is not signed off. It has been built through detailed placement;
 clock tree, routing, GDS and the whole sign-off run are still to come.
 
-![Placed layout, run r02](runs/r02/placed.png)
+![Placed layout, run r04](runs/r04/placed.png)
 
-The picture is the placed block of run r02: the west band holds the four
+The picture is the placed block of run r04: the west band holds the four
 port slices with their descriptor macros, the two rows of bank macros face
 their bank channels, and the central channel runs west to east between the
 rows.
@@ -22,17 +22,17 @@ rows.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| translation hit latency | 8 cycles at most | 7 cycles | r02, caee40a (bench) |
-| throughput, four ports on distinct banks | 4,000 per 1,000 cycles | 4,000 | r02, caee40a (bench) |
-| sustained throughput, uniform traffic, 2% misses, 100-cycle fills | 2,500 per 1,000 cycles at least | 2,920 | r02, caee40a (bench) |
-| PASID-wide sweep, invalidation to completion | 264 cycles at most | 263 | r02, caee40a (bench) |
-| mutants caught, all / control | 85% / 70% | 86.7% / 75% (26 of 30, 15 of 20) | r03, 1a29b2c (90% / 75% in r02, caee40a) |
-| size | about 50,000 cells (planned size corrected to about 100,000, see the specification) | 99,586 cells at synthesis, CONTEXTS 48 | r02, caee40a |
-| starting utilization | 54% | 53.98%, die 183.2 x 274.8 um | r02, caee40a |
-| SLVT share | 25% of cells at most | 7.6% after placement | r02, caee40a |
-| placed setup WNS at SS, func (stage target) | -56 ps or better | -65.9 ps (TNS -294.9 ps) | r02, caee40a |
-| placed setup WNS at SS, shift | 0 or better | +833.2 ps | r02, caee40a |
-| global route overflow after placement | 0 | 0 | r02, caee40a |
+| translation hit latency | 8 cycles at most | 7 cycles | r04, 5437593 (bench) |
+| throughput, four ports on distinct banks | 4,000 per 1,000 cycles | 4,000 | r04, 5437593 (bench) |
+| sustained throughput, uniform traffic, 2% misses, 100-cycle fills | 2,500 per 1,000 cycles at least | 2,920 | r04, 5437593 (bench) |
+| PASID-wide sweep, invalidation to completion | 264 cycles at most | 263 | r04, 5437593 (bench) |
+| mutants caught, all / control | 85% / 70% | 90% / 75% (27 of 30, 15 of 20) | r04, 5437593 |
+| size | about 50,000 cells (planned size corrected to about 100,000, see the specification) | 98,786 cells at synthesis, CONTEXTS 48 | r04, 5437593 |
+| starting utilization | 54% | 54.02%, die 182.95 x 274.43 um | r04, 5437593 |
+| SLVT share | 25% of cells at most | 6.4% after placement | r04, 5437593 |
+| placed setup WNS at SS, func (stage target) | -56 ps or better | -38.2 ps (TNS -234.7 ps) | r04, 5437593 |
+| placed setup WNS at SS, shift | 0 or better | +805.2 ps | r04, 5437593 |
+| global route overflow after placement | 0 | 0 | r04, 5437593 |
 | routed setup and hold at SS and FF, both modes | no negative slack | not run | |
 | clk_core insertion delay | 350 ps at most | not run | |
 | static IR drop at 1.25 times power-virus power | 3% at most | not run | |
@@ -42,24 +42,20 @@ rows.
 
 Closed: the specification, the interface and the review table; the protocol
 models (both pass with the specified rules, and every weaker rule from the
-reviews gives a counterexample); the RTL of every unit at full size; the
+reviews gives a counterexample); the RTL of every unit at full size,
+including the marking of queued lookups at a disable; the
 testbench, whose eleven runs pass on the RTL with the four bench goals met;
-mutants above their bars; constraints for both modes, which the early
+mutants above their bars; the placed func WNS at SS within the stage target
+(-38.2 ps against -56 ps); constraints for both modes, which the early
 sign-off passes on the placed database; the flow to detailed placement on
 the planned floorplan; and the own floorplan, constraint, SLVT and bump
 checks, each shown failing on a bad input in `tests/cases/`.
 
 Open:
-- Placed WNS in func is -65.9 ps against the stage target of -56 ps, on the
-  in-flight tracker's allocation compare (runs/r02_clean_placement.rst).
-- The protocol models require that a directory disable marks every lookup
-  already queued for that context. The RTL checks ENABLE again at issue
-  only, which the models show is not enough when a lookup waits behind the
-  miss credit across a repoint. The bench's case for it passes, but it has
-  not been established that the case reaches the failing order.
-- Four mutants of the general draw and five in control logic survive in
-  r03 and want better tests, although the bars are met; 26 of 30 is one
-  catch above the bar.
+- Eight mutants survive in r04 (three of the general draw, five in control
+  logic) and want better tests, although the bars are met. One of them
+  shows that no run checks that a directory write which leaves ENABLE set
+  does not mark queued lookups.
 - Scan chains are not stitched, and clock tree, routing, GDS, power, IR and
   the whole sign-off run have not been done. Coverage is not measured yet.
 - RTL freeze has not been declared.
