@@ -22,7 +22,7 @@ export BUILD
 export TMPDIR := /tmp
 
 .PHONY: ci all synth floorplan power tap scan global_place repair place reports image \
-        cts route final signoff model ci-place check check-constraints check-floorplan check-slvt \
+        stitch cts global_route detail_route route final gds signoff model ci-place check check-constraints check-floorplan check-slvt \
         test-cases bumps clean
 
 all: place reports image check
@@ -93,8 +93,48 @@ image: place
 	       -rd lefs="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef" \
 	       -r flow/image.py
 
-# Later stages
-cts route final signoff:
+# Scan stitching and clock tree
+# From the clock tree on, each stage reads the SS and FF corners.
+stitch: place
+	@$(STAGE) $(BUILD)/stitch -- $(SETUP) flow/stitch.tcl $(SDC_FILES) $(BUILD)/place/stamp \
+	    -- $(OPENROAD) flow/stitch.tcl
+
+cts: stitch
+	@CORNERS="ss ff" $(STAGE) $(BUILD)/cts -- $(SETUP) flow/cts.tcl $(SDC_FILES) $(BUILD)/stitch/stamp \
+	    -- $(OPENROAD) flow/cts.tcl
+
+# Routing
+global_route: cts
+	@CORNERS="ss ff" $(STAGE) $(BUILD)/global_route -- $(SETUP) flow/global_route.tcl $(SDC_FILES) $(BUILD)/cts/stamp \
+	    -- $(OPENROAD) flow/global_route.tcl
+
+detail_route: global_route
+	@$(STAGE) $(BUILD)/detail_route -- $(SETUP) flow/detail_route.tcl $(BUILD)/global_route/stamp \
+	    -- $(OPENROAD) flow/detail_route.tcl
+
+route: detail_route
+
+# Fill, final views and GDS
+# The macros have no layout, so their cells stay empty in the GDS.
+final: route
+	@$(STAGE) $(BUILD)/final -- $(SETUP) flow/final.tcl $(BUILD)/detail_route/stamp \
+	    -- $(OPENROAD) flow/final.tcl
+
+gds: final
+	@$(STAGE) $(BUILD)/gds -- $(BUILD)/final/stamp \
+	    -- bash -c 'set -e; \
+	       $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	           --output $(BUILD)/final/klayout.lyt --lef-files $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	           $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	           $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef \
+	           --reference-dir $(BUILD)/final; \
+	       GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final/$(TOP).def \
+	           -rd in_files="$(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	           -rd seal_file="" -rd out_file=$(BUILD)/final/$(TOP).gds \
+	           -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
+
+# Sign-off
+signoff:
 	@echo "$@: not part of the flow yet"
 	@exit 1
 

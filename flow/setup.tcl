@@ -14,16 +14,23 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 
-# Read the SS corner, 0.63 V and 100 C
-# The cell libraries come first so that the session works in ps and fF.
+# Read the SS corner, 0.63 V and 100 C, and the FF corner from the clock tree on
+# The cell libraries come first so that the session works in ps and fF. The macros have one view, read at both corners.
 source $platform/liberty_suppressions.tcl
-foreach vt {RVT LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib]
-    }
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "ss"}]
+if {$corners ne "ss"} {
+    define_corners {*}$corners
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+foreach corner $corners {
+    set corner_option [expr {$corners eq "ss" ? {} : [list -corner $corner]}]
+    foreach vt {RVT LVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA SEQ} {
+            read_liberty {*}$corner_option [glob $lib_dir/asap7sc7p5t_${group}_${vt}_[string toupper $corner]_nldm_2*.lib]
+        }
+    }
+    read_liberty {*}$corner_option $platform/lib/NLDM/fakeram_256x128.lib
+    read_liberty {*}$corner_option $platform/lib/NLDM/fakeregfile_128x64.lib
+}
 
 # Bar cells from repair
 # Flops stay RVT.

@@ -1,0 +1,11 @@
+# Final views
+source $::env(PROJECT)/flow/setup.tcl
+source $::env(PROJECT)/flow/config.tcl
+open_stage detail_route
+
+# Write the views
+save_stage final
+write_def $build/final/$top.def
+write_verilog $build/final/$top.v
+write_verilog -include_pwr_gnd $build/final/${top}_power.v
+write_abstract_lef -bloat_occupied_layers $build/final/$top.lef
