@@ -22,7 +22,7 @@ export BUILD
 export TMPDIR := /tmp
 
 .PHONY: ci all synth floorplan power tap scan global_place repair place reports image \
-        stitch cts global_route detail_route route final gds signoff model ci-place check check-constraints check-floorplan check-slvt \
+        stitch cts global_route detail_route route final gds signoff check-scan check-insertion check-xcheck check-slvt-final model ci-place check check-constraints check-floorplan check-slvt \
         test-cases bumps clean
 
 all: place reports image check
@@ -133,10 +133,27 @@ gds: final
 	           -rd seal_file="" -rd out_file=$(BUILD)/final/$(TOP).gds \
 	           -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
 
-# Sign-off
-signoff:
-	@echo "$@: not part of the flow yet"
-	@exit 1
+# Sign-off: the signoff command on the final database, then the own checks
+signoff: gds
+	@status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) --no-print-directory check-scan check-insertion check-xcheck check-slvt-final || status=1; \
+	exit $$status
+
+# Own checks of the stitched and final databases
+check-scan: stitch
+	bash scripts/scan/run.sh $(BUILD)/stitch/$(TOP).v $(BUILD)/stitch/chains.txt
+
+check-insertion: final
+	@for corner in ss ff; do \
+	    CHECK_DB=$(BUILD)/final/$(TOP).odb CHECK_CORNER=$$corner $(OPENROAD) scripts/check_insertion.tcl | grep "^insertion:" || exit 1; \
+	done
+
+check-xcheck:
+	bash scripts/xcheck/run.sh
+
+check-slvt-final: final
+	python3 scripts/slvt_share.py $(BUILD)/final/$(TOP).v
 
 # Protocol models
 model:

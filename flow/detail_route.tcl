@@ -11,11 +11,17 @@ global_route -congestion_iterations 100
 
 # Fill the empty sites before routing
 # Decap cells placed after routing can break spacing to the wires. Decaps come first, so that the gaps beside the busiest rows carry charge.
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold voltage needs its own fillers, since a row takes the implant of its neighbours.
+set fillers {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+detailed_route \
     -output_drc $build/detail_route/drc.rpt -droute_end_iter 64 -verbose 1
 save_stage detail_route
