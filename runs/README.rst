@@ -4,8 +4,9 @@ Runs
 Every run that decided something, newest last. Timing is at the SS corner
 (0.63 V, 100 C) after placement, with ideal clocks, scan flops and clock
 gates in, 5% derates and 35 ps setup uncertainty. Overflow is the global
-router's estimate on the placed database. No run has reached detailed
-routing yet, so there is no DRC count.
+router's estimate on the placed database. From r05 on, timing is with
+propagated clocks after the tree. No run has finished detailed routing yet,
+so there is no DRC count.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +61,16 @@ routing yet, so there is no DRC count.
      - 0
      - not run
      - 48,230
+   * - r05
+     - 5a8eab3, 4cc209b
+     - global route (detailed routing not finished)
+     - 98,786
+     - -102.3 / not reported
+     - -1,004.8
+     - -5.5
+     - 0
+     - not run
+     - 48,230
 
 r03 checked the landing commit: ``.ci/run`` passed in 19 minutes (bench 15
 of 15, mutants 26 of 30 and 15 of 20, flow to global placement with its own
@@ -67,4 +78,5 @@ checks, 15 bad inputs failing as they must). The RTL and flow are those of
 r02, so its placed figures stand.
 
 Records: ``r01_first_placement.rst``, ``r02_clean_placement.rst`` and
-``r04_queued_marks.rst``.
+``r04_queued_marks.rst`` and
+``r05_first_tree.rst``.

@@ -8,8 +8,9 @@ tracks every translation that a DMA engine still holds, and completes the
 host's invalidations in arrival order once nothing they cover is in use. It is
 implemented flat in ASAP7 at 900 MHz, with 12 SRAM macros.
 
-The design is not signed off. It has been built through detailed placement;
-clock tree, routing, GDS and the whole sign-off run are still to come.
+The design is not signed off. It has been built through scan stitching, the
+clock tree and global routing; detailed routing, GDS, power, IR and the
+whole sign-off run are still to come.
 
 ![Placed layout, run r04](runs/r04/placed.png)
 
@@ -34,7 +35,10 @@ rows.
 | placed setup WNS at SS, shift | 0 or better | +805.2 ps | r04, 5437593 |
 | global route overflow after placement | 0 | 0 | r04, 5437593 |
 | routed setup and hold at SS and FF, both modes | no negative slack | not run | |
-| clk_core insertion delay | 350 ps at most | not run | |
+| clk_core insertion delay | 350 ps at most | 695 ps at SS, 406 ps at FF (estimated from placement) | r05, 5a8eab3 |
+| macro clock lead over the registers at FF | 45 ps at least | -296 ps | r05, 5a8eab3 |
+| setup WNS at SS, func, after global route | no negative slack | -102.3 ps (TNS -1,004.8 ps), hold -5.5 ps | r05, 5a8eab3 |
+| scan chains | 16 in clk_core, 1 in hclk | 16 of 1,116 or 1,117 flops and 1 of 70, shift simulation passes | r05, 4cc209b |
 | static IR drop at 1.25 times power-virus power | 3% at most | not run | |
 | DRC and LVS | clean | not run | |
 
@@ -56,8 +60,12 @@ Open:
   logic) and want better tests, although the bars are met. One of them
   shows that no run checks that a directory write which leaves ENABLE set
   does not mark queued lookups.
-- Scan chains are not stitched, and clock tree, routing, GDS, power, IR and
-  the whole sign-off run have not been done. Coverage is not measured yet.
+- The first clock tree misses the insertion delay limit and gives the macros
+  no lead, and func setup misses by 102 ps after global route
+  (runs/r05_first_tree.rst). The scan chains follow placement and not the
+  tree, which cost 14,294 hold buffers.
+- Detailed routing, GDS, power, IR and the whole sign-off run have not been
+  done. Coverage is not yet in CI.
 - RTL freeze has not been declared.
 
 ## Building
@@ -66,8 +74,10 @@ Open:
 |---|---|
 | `make ci` | the test command: the bench through `signoff run --only lock,design,bench`, the flow to global placement with its own checks, and the early sign-off on the placed database |
 | `make place` | synthesis, floorplan, power grid, taps, scan replacement, global and detailed placement |
+| `make route` | scan stitching, clock tree with repair at SS and FF, global and detailed routing |
+| `make gds` | the final database, netlists, abstract LEF and GDS |
 | `make model` | the protocol models (Murphi, through rumur) and the throughput model, outside CI |
-| `make signoff` | every stage to GDS and the whole sign-off (not complete yet) |
+| `make signoff` | every stage to GDS, the whole sign-off, then the own checks: scan shift, insertion delay, four-state reset check and SLVT share (not run to the end yet) |
 
 The project needs the installed `signoff` command (the sign-off tool: only
 its SIGNOFF PASS counts as signed off), Yosys with read_slang, OpenROAD,
