@@ -28,7 +28,7 @@ for tool in signoff yosys openroad verilator klayout python3; do
 done
 
 rm -f build/ci/*.status
-start_step bench signoff run signoff/redgum_iotlb.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff
+start_step bench signoff run signoff/redgum_iotlb.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff
 start_step flow make ci-place
 wait
 

@@ -381,9 +381,50 @@
     foreach (ids[i])
       wait_answer(ids[i]);
     drain();
+    every_set_keeps_page();
     every_way_swept();
     wait_core(20);
     counters_check();
+  endtask
+
+  // Cache a page in each set in turn, look up an empty set of the same bank, and hit the page.
+  // The empty set's fill is held until after the hit, so the filled page is owed it.
+  task automatic every_set_keeps_page();
+    note("each set keeps its page across a lookup of the next, empty set");
+    fill_latency = 16;
+    fork
+      walk_sets(0);
+      walk_sets(1);
+      walk_sets(2);
+      walk_sets(3);
+    join
+    drain();
+  endtask
+
+  task automatic walk_sets(int bank);
+    bit [47:0] page;
+    bit [47:0] empty;
+    bit [63:0] key;
+    int id;
+    int check;
+    for (int set = 0; set < 256; set++) begin
+      page = make_va(26'h1D0_0000, bank, set, 12'h000);
+      empty = make_va(26'h1D0_0001, bank, (set + 1) % 256, 12'h000);
+      id = submit(bank, PASID_A, page, 1'b0, EXPECT_MISS, -1, 0);
+      wait_answer(id);
+      key = model.key_of(PASID_A, empty[47:12]);
+      hold_key[key] = 1'b1;
+      id = submit(bank, PASID_A, empty, 1'b0, EXPECT_MISS, -1, 0);
+
+      // look the page up once the empty set's lookup has left the bank and the fill has settled
+      wait_core(HIT_AFTER_FILL);
+      check = submit(bank, PASID_A, page | 48'h3C0, 1'b0, EXPECT_HIT, -1, 0);
+      wait_answer(check);
+
+      // The next fill of this bank comes at least fill_latency after its miss, which keeps it
+      // 16 cycles clear of this one.
+      release_fills(key);
+    end
   endtask
 
   // Cache a page in both ways of every set of every bank, sweep, and find every one gone.
@@ -507,6 +548,9 @@
     case_large_fill_behind_sweep();
     case_lookups_at_drain();
     case_range_edges();
+    case_range_group_edges();
+    case_misses_beside_active_range();
+    case_held_misses_every_slot();
     case_stale_regions();
     case_all_slots();
     drain();
@@ -715,8 +759,9 @@
     bit [47:0] pages[$];
     int id;
     int handle;
+    int port;
     int offsets[$];
-    note("S5: fill descriptor while its port hits every cycle");
+    note("S5: fill descriptor while its port hits every cycle, on every port");
     stream_va.delete();
     for (int i = 0; i < 8; i++) begin
       stream_va.push_back(make_va(26'h05C_1000 + 26'(i), i % 4, 210 + i, 12'h000));
@@ -725,19 +770,20 @@
     warm_pages(PASID_C, pages);
     stream_pasid = PASID_C;
     offsets = '{-2, -1, 0, 0, 1, 1, 2, 3};
-    traffic[0] = TRAFFIC_STREAM;
-    foreach (offsets[k]) begin
+    for (int k = 0; k < 4 * offsets.size(); k++) begin
+      port = k / offsets.size();
+      traffic[port] = TRAFFIC_STREAM;
       va = make_va(26'h0C5_0000 + 26'(k), k % 4, 120 + k, 12'h0F0);
       hold_key[model.key_of(PASID_A, va[47:12])] = 1'b1;
-      id = submit(0, PASID_A, va, 1'b0, EXPECT_MISS, k % 3, HOLD_MANUAL);
+      id = submit(port, PASID_A, va, 1'b0, EXPECT_MISS, k % 3, HOLD_MANUAL);
       wait_core(40);
-      if (offsets[k] < 0) begin
+      if (offsets[k % offsets.size()] < 0) begin
         handle = invalidate(1'b1, PASID_A, va[47:12], 10'd0);
-        wait_core(-offsets[k]);
+        wait_core(-offsets[k % offsets.size()]);
         release_fills(model.key_of(PASID_A, va[47:12]));
       end else begin
         release_fills(model.key_of(PASID_A, va[47:12]));
-        wait_core(offsets[k]);
+        wait_core(offsets[k % offsets.size()]);
         handle = invalidate(1'b1, PASID_A, va[47:12], 10'd0);
       end
       wait_answer(id);
@@ -745,8 +791,8 @@
       check_not_completed(handle, "the new descriptor is held");
       retire_request(id);
       wait_complete(handle, 600);
+      traffic[port] = TRAFFIC_NONE;
     end
-    traffic[0] = TRAFFIC_NONE;
     drain();
   endtask
 
@@ -919,6 +965,154 @@
       ids.push_back(submit(1, PASID_A, {first + 36'(pages - 1), 12'h020}, 1'b0, EXPECT_MISS));
       ids.push_back(submit(2, PASID_A, {first - 36'd1, 12'h030}, 1'b0, EXPECT_ANY));
       ids.push_back(submit(3, PASID_A, {first + 36'(pages), 12'h040}, 1'b0, EXPECT_ANY));
+      foreach (ids[i])
+        wait_answer(ids[i]);
+      drain();
+    end
+  endtask
+
+  // Pages of a range's first and last groups of four that lie outside it are not probed.
+  task automatic case_range_group_edges();
+    localparam int ENTRY_M = 30;
+    localparam bit [19:0] PASID_M = 20'h0_3E3E;
+    bit [35:0] group;
+    bit [35:0] first;
+    bit [35:0] last;
+    bit [35:0] outside[$];
+    int ids[$];
+    int handle;
+    note("pages beside a range in its first and last groups stay cached");
+    load_pasid(ENTRY_M, PASID_M);
+    for (int trial = 0; trial < 6; trial++) begin
+      group = {26'h0A8_0000 + 26'(trial), 8'(60 + 5 * trial), 2'd0};
+      outside.delete();
+      if (trial < 3) begin
+        first = group - 36'd4;
+        last = group + 36'(trial);
+        for (int b = trial + 1; b < 4; b++)
+          outside.push_back(group + 36'(b));
+      end else begin
+        first = group + 36'(trial - 2);
+        last = group + 36'd7;
+        for (int b = 0; b < trial - 2; b++)
+          outside.push_back(group + 36'(b));
+      end
+
+      // cache one page in each bank beside the range
+      ids.delete();
+      foreach (outside[i])
+        ids.push_back(submit(int'(outside[i][1:0]), PASID_M, {outside[i], 12'h000}, 1'b0, EXPECT_MISS));
+      foreach (ids[i])
+        wait_answer(ids[i]);
+      wait_core(HIT_AFTER_FILL + 4);
+
+      handle = invalidate(1'b1, PASID_M, first, 10'(last - first));
+      wait_complete(handle, 800);
+      ids.delete();
+      foreach (outside[i])
+        ids.push_back(submit(int'(outside[i][1:0]), PASID_M, {outside[i], 12'h0C8}, 1'b0, EXPECT_HIT));
+      foreach (ids[i])
+        wait_answer(ids[i]);
+      drain();
+    end
+  endtask
+
+  // Misses allocated while a range is active, in the block of 2048 pages two above the range's
+  // own, are not covered, so their fills are cached. The fills are held until the range is no
+  // longer active, and every queue position takes one such range.
+  task automatic case_misses_beside_active_range();
+    localparam int ENTRY_N = 31;
+    localparam bit [19:0] PASID_N = 20'h0_4F4F;
+    bit [25:0] upper;
+    bit [47:0] pages[4];
+    bit [63:0] keys[4];
+    int ids[$];
+    int handle;
+    note("misses beside a range that is active at their allocation");
+    load_pasid(ENTRY_N, PASID_N);
+    for (int round = 0; round < INV_DEPTH; round++) begin
+      upper = 26'h0AA_0000 + 26'(round * 16);
+      for (int b = 0; b < 4; b++) begin
+        pages[b] = make_va(upper ^ 26'h4, b, 9 * round + b, 12'h000);
+        keys[b] = model.key_of(PASID_N, pages[b][47:12]);
+        hold_key[keys[b]] = 1'b1;
+      end
+
+      // start the lookups, then the range, so that the misses are allocated while it is active
+      ids.delete();
+      for (int b = 0; b < 4; b++)
+        ids.push_back(submit(b, PASID_N, pages[b], 1'b0, EXPECT_MISS));
+      wait_core(round % 4);
+      handle = invalidate(1'b1, PASID_N, {upper, 10'd0}, 10'd63);
+      wait_accepted(handle);
+      wait_core(PROBE_SCAN);
+      foreach (keys[b])
+        release_fills(keys[b]);
+      foreach (ids[i])
+        wait_answer(ids[i]);
+      wait_complete(handle, 800);
+      wait_core(HIT_AFTER_FILL + 4);
+
+      ids.delete();
+      for (int b = 0; b < 4; b++)
+        ids.push_back(submit(b, PASID_N, pages[b] | 48'h30, 1'b0, EXPECT_HIT));
+      foreach (ids[i])
+        wait_answer(ids[i]);
+      drain();
+    end
+  endtask
+
+  // Hold a batch of misses on every slot in turn across a range over their 2 MB region, placed
+  // at the last queue position. Each fill's descriptor takes the count of its miss, so the range
+  // completes only once all are retired, and no stale fill is cached.
+  task automatic case_held_misses_every_slot();
+    localparam int ENTRY_P = 32;
+    localparam bit [19:0] PASID_P = 20'h0_5E5E;
+    localparam int BATCH = 5;
+    bit [25:0] upper;
+    int ids[$];
+    int handle;
+    int slot;
+    int waited;
+    note("held misses on every slot across a range at the last queue position");
+    load_pasid(ENTRY_P, PASID_P);
+    for (int round = 0; round * BATCH < SLOTS; round++) begin
+      upper = 26'h0AC_0000 + 26'(round * 4);
+
+      // hold one miss per slot of the batch on every port
+      fill_hold_all = 1'b1;
+      ids.delete();
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < BATCH; i++) begin
+          slot = (round * BATCH + i) % SLOTS;
+          ids.push_back(submit(p, PASID_P, make_va(upper, (p + i) % 4, 8 * i + p, 12'h000), 1'b0, EXPECT_MISS,
+                               slot));
+        end
+      waited = 0;
+      while (misses_outstanding() < ids.size() && waited < 400) begin
+        wait_core(1);
+        waited++;
+      end
+      if (misses_outstanding() < ids.size())
+        fail($sformatf("bench: %0d of %0d misses sent before the range", misses_outstanding(), ids.size()));
+
+      // fill the queue up to its last position, then send the range
+      while (next_inv_handle % INV_DEPTH != INV_DEPTH - 1)
+        void'(invalidate(1'b0, PASID_NONE));
+      handle = invalidate(1'b1, PASID_P, {upper, 10'd0}, 10'd511);
+      wait_accepted(handle);
+      wait_core(PROBE_SCAN + PROBE_EXTRA);
+      check_not_completed(handle, "its misses have no fill yet");
+      release_all_fills();
+      foreach (ids[i])
+        wait_answer(ids[i]);
+      wait_complete(handle, 800);
+
+      // none of the stale fills may have been cached
+      ids.delete();
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < BATCH; i++)
+          ids.push_back(submit(p, PASID_P, make_va(upper, (p + i) % 4, 8 * i + p, 12'h040), 1'b0, EXPECT_MISS));
       foreach (ids[i])
         wait_answer(ids[i]);
       drain();
@@ -1220,6 +1414,7 @@
     size_error_check();
     read_only_check();
     duplicate_every_entry();
+    writes_during_invalidations();
 
     note("loads and lookups");
     fill_latency = 8;
@@ -1307,6 +1502,8 @@
     clean_after_enabled_case();
     queued_disable_case(1'b0);
     queued_disable_case(1'b1);
+    queued_rewrite_case();
+    queued_behind_other_case();
     queued_across_repoint_case();
     miss_while_active_case();
     miss_while_active_timed();
@@ -1442,6 +1639,120 @@
     drain();
   endtask
 
+  // Only a write that clears ENABLE marks queued lookups. Rewriting the entry with ENABLE kept, or
+  // disabling another context, must leave them to be answered normally.
+  task automatic queued_rewrite_case();
+    localparam int ENTRY_G = 43;
+    localparam bit [19:0] PASID_G = 20'h0_4D4D;
+    localparam int ENTRY_F = 42;
+    bit [47:0] pages[$];
+    bit [31:0] word;
+    int ids[$];
+    int sweep;
+    int taken;
+    int hits;
+    longint writes_end;
+    note("directory writes that keep ENABLE with requests queued behind a sweep");
+    load_pasid(ENTRY_G, PASID_G);
+    for (int b = 0; b < 4; b++)
+      pages.push_back(make_va(26'h0D6_0000 + 26'(b), b, 110 + b, 12'h000));
+    warm_pages(PASID_G, pages);
+    wait_core(HIT_AFTER_FILL + 4);
+    sweep = invalidate(1'b0, PASID_B);
+    wait_accepted(sweep);
+
+    // queue requests behind the sweep
+    wait_core(12);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 3; k++)
+        ids.push_back(submit(p, PASID_G, pages[(p + k) % 4] | 48'(16 * k + 8), 1'b0, EXPECT_ANY));
+    for (int t = 0; t < 16; t++) begin
+      wait_core(1);
+      taken = 0;
+      foreach (ids[i])
+        if (model.log[ids[i]].accepted)
+          taken++;
+      if (taken == ids.size())
+        break;
+    end
+    note($sformatf("%0d of %0d requests taken before the writes", taken, ids.size()));
+
+    // rewrite the entry as it is, then with its read-only bits set, then disable another context
+    word = dir_word(PASID_G, 1'b1, 1'b1);
+    dir_set(ENTRY_G, word);
+    word[DIR_CLEAN] = 1'b1;
+    word[DIR_LARGE] = 1'b1;
+    dir_set(ENTRY_G, word);
+    dir_set(ENTRY_F, dir_word(model.dir[ENTRY_F].pasid, 1'b1, 1'b0));
+    writes_end = cycle;
+
+    // every queued request must come back as a translation, after the writes
+    hits = 0;
+    foreach (ids[i]) begin
+      wait_answer(ids[i]);
+      if (model.log[ids[i]].perm == 2'b00)
+        fail($sformatf("request %0d for PASID %05h answered with a fault after a write that kept ENABLE", ids[i],
+                       PASID_G));
+      else if (model.log[ids[i]].answer_cycle <= writes_end)
+        fail($sformatf("bench: request %0d answered before the writes ended, the sweep did not hold it", ids[i]));
+      if (model.log[ids[i]].hit)
+        hits++;
+    end
+    note($sformatf("%0d of %0d queued requests hit", hits, ids.size()));
+    wait_complete(sweep, 800);
+    dir_check(ENTRY_G);
+    dir_set(ENTRY_F, dir_word(model.dir[ENTRY_F].pasid, 1'b1, 1'b1));
+    drain();
+  endtask
+
+  // A disable and a re-enable while the context's requests wait behind two older requests of
+  // another context. The two older ones are still enabled, so only the mark at the disable
+  // turns the waiting ones into faults.
+  task automatic queued_behind_other_case();
+    localparam int ENTRY_G = 43;
+    localparam bit [19:0] PASID_G = 20'h0_4D4D;
+    localparam int ENTRY_F = 42;
+    localparam bit [19:0] PASID_F = 20'h0_6E6E;
+    bit [47:0] pages[$];
+    int ahead[$];
+    int behind[$];
+    int sweep;
+    int taken;
+    note("disable and enable again with requests queued behind another context's");
+    for (int b = 0; b < 4; b++)
+      pages.push_back(make_va(26'h0D6_0000 + 26'(b), b, 110 + b, 12'h000));
+    sweep = invalidate(1'b0, PASID_B);
+    wait_accepted(sweep);
+    wait_core(12);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 2; k++)
+        ahead.push_back(submit(p, PASID_G, pages[(p + k) % 4] | 48'(16 * k + 4), 1'b0, EXPECT_ANY));
+      for (int k = 0; k < 2; k++)
+        behind.push_back(submit(p, PASID_F, make_va(26'h0D5_0000 + 26'(k), p, 70 + p, 12'h010), 1'b0, EXPECT_FAULT));
+    end
+    for (int t = 0; t < 24; t++) begin
+      wait_core(1);
+      taken = 0;
+      foreach (behind[i])
+        if (model.log[behind[i]].accepted)
+          taken++;
+      if (taken == behind.size())
+        break;
+    end
+    note($sformatf("%0d of %0d requests behind the others taken before the disable", taken, behind.size()));
+    dir_set(ENTRY_F, dir_word(PASID_F, 1'b1, 1'b0));
+    dir_set(ENTRY_F, dir_word(PASID_F, 1'b1, 1'b1));
+    foreach (behind[i])
+      if (model.log[behind[i]].answered)
+        fail($sformatf("bench: request %0d answered before the re-enable, the sweep did not hold it", behind[i]));
+    foreach (ahead[i])
+      wait_answer(ahead[i]);
+    foreach (behind[i])
+      wait_answer(behind[i]);
+    wait_complete(sweep, 800);
+    drain();
+  endtask
+
   // A lookup issued just before a disable can miss after a sweep is accepted. Its fill must not be
   // cached, or the context is marked clean while it holds an entry and the next PASID sees it.
   task automatic miss_while_active_case();
@@ -1496,6 +1807,34 @@
       pasid = next_pasid;
     end
     fill_latency = 8;
+  endtask
+
+  // Directory writes whose search of the directory meets that of invalidations
+  task automatic writes_during_invalidations();
+    localparam int ENTRY_W = 21;
+    int handles[$];
+    bit writing;
+    note("directory writes while invalidations search the directory");
+    writing = 1'b1;
+    fork
+      while (writing) begin
+        if (inv_pending.size() < 2)
+          handles.push_back(invalidate(1'b0, PASID_NONE));
+        wait_core(1);
+      end
+      begin
+        for (int k = 0; k < 12; k++) begin
+          wait_core(k % 4);
+          dir_set(ENTRY_W, dir_word(20'h0_7700 + 20'(k), 1'b1, 1'b0));
+        end
+        writing = 1'b0;
+      end
+    join
+    note($sformatf("%0d invalidations sent during the writes", handles.size()));
+    foreach (handles[i])
+      wait_complete(handles[i], 2000);
+    dir_check(ENTRY_W);
+    dir_set(ENTRY_W, dir_word(20'h0_7700, 1'b0, 1'b0));
   endtask
 
   // Refuse a second copy of each entry's PASID, whichever entry holds the first.
@@ -2088,9 +2427,52 @@
     crossing_resets(1);
     crossing_resets(2);
     error_response_resets();
+    test_mode_reset();
     drain();
     wait_core(20);
     counters_check();
+  endtask
+
+  // With test_mode at 1 the pins reset the logic directly, so the core leaves reset at the first
+  // edge after the pin rises. The readies must then be back within three edges, not four.
+  task automatic test_mode_reset();
+    int id;
+    int edges;
+    note("both resets in test mode, without the synchronizers");
+    drain();
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    fork
+      reset_both();
+      begin
+        @(posedge rst_core_n);
+        edges = 0;
+        while (edges < RESET_READY_LIMIT && !(req_ready == 4'b1111 && host_fill_ready && host_inv_ready)) begin
+          @(posedge clk_core);
+          @(negedge clk_core);
+          edges++;
+        end
+        if (edges > RESET_READY_LIMIT - 2)
+          fail($sformatf("readies took %0d edges to return after a reset in test mode, expected %0d at most",
+                         edges + 1, RESET_READY_LIMIT - 1));
+        else
+          note($sformatf("readies back %0d edges after the pin rose", edges + 1));
+      end
+    join
+    core_ready_check();
+    load_pasid(ENTRY_A, PASID_A);
+    id = submit(2, PASID_A, make_va(26'h0A0_2000, 2, 4, 12'h000), 1'b0, EXPECT_MISS);
+    wait_answer(id);
+    drain();
+
+    // return to functional mode through a reset of both domains
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    reset_both();
+    wait_hclk(8);
+    core_ready_check();
+    load_pasid(ENTRY_A, PASID_A);
+    load_pasid(ENTRY_B, PASID_B);
   endtask
 
   // Core registers answer ERROR only until the hclk side has seen the core leave reset.
