@@ -63,12 +63,22 @@ so there is no DRC count.
      - 48,230
    * - r05
      - 5a8eab3, 4cc209b
-     - global route (detailed routing not finished)
+     - detailed routing, stopped after its first pass (39,797 router violations)
      - 98,786
      - -102.3 / not reported
      - -1,004.8
      - -5.5
      - 0
+     - not run
+     - 48,230
+   * - r06
+     - 61db3ae
+     - global placement (CI from an empty clone)
+     - 98,786
+     - not reported
+     - not reported
+     - not reported
+     - not measured
      - not run
      - 48,230
 
@@ -77,6 +87,11 @@ of 15, mutants 26 of 30 and 15 of 20, flow to global placement with its own
 checks, 15 bad inputs failing as they must). The RTL and flow are those of
 r02, so its placed figures stand.
 
-Records: ``r01_first_placement.rst``, ``r02_clean_placement.rst`` and
-``r04_queued_marks.rst`` and
-``r05_first_tree.rst``.
+r06 checked the landing commit from an empty clone: ``.ci/run`` passed in
+19 minutes, with bench, coverage (100% of lines and branches) and mutants
+(29 of 30 and 18 of 20) through the sign-off command, the flow to global
+placement with its own checks, and the bad inputs. A detailed route ran at
+the same time.
+
+Records: ``r01_first_placement.rst``, ``r02_clean_placement.rst``,
+``r04_queued_marks.rst`` and ``r05_first_tree.rst``.

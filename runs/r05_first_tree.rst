@@ -73,8 +73,17 @@ Detailed routing
 
 The fill stage first stopped on rows of LVT cells (``DPL-0050 No fillers
 found for LVTN``), so each threshold voltage now has its own fillers. The
-detailed router's first pass reached 40% with 9,102 violations after 20
-minutes; its result is recorded when it finishes.
+detailed router's first pass took 61 minutes on 8 threads and left 39,797
+violations, at a peak of 41 GB::
+
+    [INFO DRT-0199]   Number of violations = 39797.
+    [INFO DRT-0267] cpu time = 07:47:12, elapsed time = 01:00:53, memory = 39172.23 (MB), peak = 41205.54 (MB)
+
+The run was stopped in the second pass, so there is no routed database.
+At that memory only one detailed route fits on the machine at a time. The
+violation count and the time point to pin access and crowding on the lower
+layers, which the next run has to read from the router's report before it
+changes the layer adjustments.
 
 Next
 ----

@@ -27,7 +27,7 @@ rows.
 | throughput, four ports on distinct banks | 4,000 per 1,000 cycles | 4,000 | r04, 5437593 (bench) |
 | sustained throughput, uniform traffic, 2% misses, 100-cycle fills | 2,500 per 1,000 cycles at least | 2,920 | r04, 5437593 (bench) |
 | PASID-wide sweep, invalidation to completion | 264 cycles at most | 263 | r04, 5437593 (bench) |
-| mutants caught, all / control | 85% / 70% | 90% / 75% (27 of 30, 15 of 20) | r04, 5437593 |
+| mutants caught, all / control | 85% / 70% | 96.7% / 90% (29 of 30, 18 of 20) | r06, 61db3ae (CI) |
 | size | about 50,000 cells (planned size corrected to about 100,000, see the specification) | 98,786 cells at synthesis, CONTEXTS 48 | r04, 5437593 |
 | starting utilization | 54% | 54.02%, die 182.95 x 274.43 um | r04, 5437593 |
 | SLVT share | 25% of cells at most | 6.4% after placement | r04, 5437593 |
@@ -39,6 +39,7 @@ rows.
 | macro clock lead over the registers at FF | 45 ps at least | -296 ps | r05, 5a8eab3 |
 | setup WNS at SS, func, after global route | no negative slack | -102.3 ps (TNS -1,004.8 ps), hold -5.5 ps | r05, 5a8eab3 |
 | scan chains | 16 in clk_core, 1 in hclk | 16 of 1,116 or 1,117 flops and 1 of 70, shift simulation passes | r05, 4cc209b |
+| RTL line and branch coverage over all runs | 90% each | 100% / 100% (one written exclusion) | r06, 61db3ae (CI) |
 | static IR drop at 1.25 times power-virus power | 3% at most | not run | |
 | DRC and LVS | clean | not run | |
 
@@ -49,23 +50,33 @@ models (both pass with the specified rules, and every weaker rule from the
 reviews gives a counterexample); the RTL of every unit at full size,
 including the marking of queued lookups at a disable; the
 testbench, whose eleven runs pass on the RTL with the four bench goals met;
-mutants above their bars; the placed func WNS at SS within the stage target
+mutants above their bars and full line and branch coverage, both in CI; the
+four-state reset check and the scan shift simulation; the placed func WNS at SS within the stage target
 (-38.2 ps against -56 ps); constraints for both modes, which the early
 sign-off passes on the placed database; the flow to detailed placement on
 the planned floorplan; and the own floorplan, constraint, SLVT and bump
 checks, each shown failing on a bad input in `tests/cases/`.
 
 Open:
-- Eight mutants survive in r04 (three of the general draw, five in control
-  logic) and want better tests, although the bars are met. One of them
-  shows that no run checks that a directory write which leaves ENABLE set
-  does not mark queued lookups.
+- Three mutants survive in r06. Two change nothing that a legal input can
+  show (a retire of a descriptor still in the pending register, and a
+  rewrite of a slot with its own data); the third completes an
+  invalidation one cycle early in an order that no run reaches yet.
+- The RTL does not write into its bank a fill that is neither stale nor a
+  fault when it arrives while an invalidation is busy and the fill command
+  register is full, although the interface says that such a fill is
+  written. The translation is answered but not cached, so the next lookup
+  misses again. No case holds the design to the interface here yet;
+  either the RTL or the interface has to change.
+- On the placed database, sign-off's rtl check could not match the next
+  state of 1,360 registers to the RTL (most of them bits of the trackers'
+  descriptor indexes and the AHB counters).
 - The first clock tree misses the insertion delay limit and gives the macros
   no lead, and func setup misses by 102 ps after global route
   (runs/r05_first_tree.rst). The scan chains follow placement and not the
   tree, which cost 14,294 hold buffers.
 - Detailed routing, GDS, power, IR and the whole sign-off run have not been
-  done. Coverage is not yet in CI.
+  done.
 - RTL freeze has not been declared.
 
 ## Building
