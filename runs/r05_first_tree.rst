@@ -79,11 +79,48 @@ violations, at a peak of 41 GB::
     [INFO DRT-0199]   Number of violations = 39797.
     [INFO DRT-0267] cpu time = 07:47:12, elapsed time = 01:00:53, memory = 39172.23 (MB), peak = 41205.54 (MB)
 
+Most of them are on M2::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0   3398    125   1119     29    565     74    404      7     53      2      3
+    eolKeepOut           0  11826      0   1827      0    989      0    141      0     15      0      0
+
 The run was stopped in the second pass, so there is no routed database.
 At that memory only one detailed route fits on the machine at a time. The
 violation count and the time point to pin access and crowding on the lower
 layers, which the next run has to read from the router's report before it
 changes the layer adjustments.
+
+Own checks on bad inputs
+------------------------
+
+Each new own check was run once on a bad input by hand; none of these runs
+is in CI yet, since CI stops at global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - scan shift
+     - SI of the middle flop of chain 5 left open
+     - ``FAIL chain 5: ... scan_out[5] is stuck at 1``
+   * - scan shift
+     - one flop taken out of chain 5
+     - ``FAIL chain 5: ... scan_out[5] follows scan_in[5] after 1115 cycles``
+   * - scan shift
+     - scan_out[3] and scan_out[4] exchanged
+     - ``FAIL chain 3: ... scan_out[3] follows scan_in[4] after 1117 cycles``
+   * - four-state reset check
+     - a completion valid ORed with a register that has no reset
+     - ``xcheck: FAIL``, 163 unknown samples, exit 1
+   * - four-state reset check
+     - host_inv_ready left undriven
+     - ``xcheck: FAIL``, 363 unknown samples, exit 1
+   * - insertion delay
+     - the r05 tree itself
+     - ``insertion: FAIL at ss, over 350.0 ps``
 
 Next
 ----
