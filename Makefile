@@ -22,7 +22,7 @@ export BUILD
 export TMPDIR := /tmp
 
 .PHONY: ci all synth floorplan power tap scan global_place repair place reports image \
-        stitch cts global_route detail_route route final gds signoff check-scan check-insertion check-xcheck check-slvt-final model ci-place check check-constraints check-floorplan check-slvt \
+        cts stitch clock_repair global_route detail_route route final gds signoff check-scan check-insertion check-xcheck check-slvt-final model ci-place check check-constraints check-floorplan check-slvt \
         test-cases bumps clean
 
 all: place reports image check
@@ -93,19 +93,23 @@ image: place
 	       -rd lefs="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef" \
 	       -r flow/image.py
 
-# Scan stitching and clock tree
-# From the clock tree on, each stage reads the SS and FF corners.
-stitch: place
-	@$(STAGE) $(BUILD)/stitch -- $(SETUP) flow/stitch.tcl $(SDC_FILES) $(BUILD)/place/stamp \
-	    -- $(OPENROAD) flow/stitch.tcl
-
-cts: stitch
-	@CORNERS="ss ff" $(STAGE) $(BUILD)/cts -- $(SETUP) flow/cts.tcl $(SDC_FILES) $(BUILD)/stitch/stamp \
+# Clock tree, scan stitching and repair
+# Chains are stitched after the tree, so that neighbours in a chain share a leaf. From the repair on, each stage reads the SS and FF corners.
+cts: place
+	@$(STAGE) $(BUILD)/cts -- $(SETUP) flow/cts.tcl $(SDC_FILES) $(BUILD)/place/stamp \
 	    -- $(OPENROAD) flow/cts.tcl
 
+stitch: cts
+	@$(STAGE) $(BUILD)/stitch -- $(SETUP) flow/stitch.tcl $(SDC_FILES) $(BUILD)/cts/stamp \
+	    -- $(OPENROAD) flow/stitch.tcl
+
+clock_repair: stitch
+	@CORNERS="ss ff" $(STAGE) $(BUILD)/clock_repair -- $(SETUP) flow/clock_repair.tcl $(SDC_FILES) $(BUILD)/stitch/stamp \
+	    -- $(OPENROAD) flow/clock_repair.tcl
+
 # Routing
-global_route: cts
-	@CORNERS="ss ff" $(STAGE) $(BUILD)/global_route -- $(SETUP) flow/global_route.tcl $(SDC_FILES) $(BUILD)/cts/stamp \
+global_route: clock_repair
+	@CORNERS="ss ff" $(STAGE) $(BUILD)/global_route -- $(SETUP) flow/global_route.tcl $(SDC_FILES) $(BUILD)/clock_repair/stamp \
 	    -- $(OPENROAD) flow/global_route.tcl
 
 detail_route: global_route

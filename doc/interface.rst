@@ -497,16 +497,23 @@ whatever traffic the port carries, because the port leaves one issue cycle
 empty for it. ``host_fill_ready`` is never 0 for more than 16 cycles in a row
 outside a core reset.
 
-A fill that is neither a fault nor stale is written into its bank. It goes to
+A fill that is neither a fault nor stale is written into its bank, unless it
+is taken while an invalidation is active (see `Counting`_). The fill command
+register waits for an active invalidation, and a fill taken while it still
+holds an earlier fill is answered but not written, because holding the new
+fill would keep ``host_fill_ready`` at 0 for the whole sweep. Whether a fill
+taken while an invalidation is active is written is therefore free. A fill
+that is written goes to
 the way that already holds the same page (same context and page, either
 size), else to an invalid way, else to the least recently used way of the
 set. No two ways of a set ever match one address. A cached page is evicted
 only by a fill of another page into the same set and bank while both ways
 are valid.
 
-A request transferred at least 16 cycles after such a fill, with no
-invalidation outstanding and no other fill for that bank taken in the 16
-cycles before it or at any time since, hits
+A request transferred at least 16 cycles after a fill that is written, with
+no invalidation outstanding at any time from the fill to the request and no
+other fill for that bank taken in the 16 cycles before the fill or at any
+time since, hits
 the filled page, unless it is a write and the fill was read-only. Before
 that, the request can either hit or miss again.
 

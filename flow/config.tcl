@@ -54,3 +54,16 @@ set tap_distance 25
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set macro_root_buffer BUFx16f_ASAP7_75t_SL
+set macro_leaf_buffer BUFx6f_ASAP7_75t_SL
+set gate_loads 12
+set gate_span 20.0
+
+# Routing
+# M2 and M3 carry most of the pin access, so global routing keeps more of their tracks free.
+set route_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_end_iteration 40

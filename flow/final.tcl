@@ -3,6 +3,16 @@ source $::env(PROJECT)/flow/setup.tcl
 source $::env(PROJECT)/flow/config.tcl
 open_stage detail_route
 
+# Fill the gaps left by the decaps
+# Filler cells hold no metal, so they can follow the wires.
+set fillers {}
+foreach vt {R L SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement
+
 # Write the views
 save_stage final
 write_def $build/final/$top.def

@@ -1,14 +1,16 @@
 # Global routing
 source $::env(PROJECT)/flow/setup.tcl
 source $::env(PROJECT)/flow/config.tcl
-open_stage cts
+open_stage clock_repair
 set ::clock_tree_built 1
 read_mode func
 free_scan_enable
 
 # Route on M2 to M7, clocks from M4
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
-set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 100 \
     -congestion_report_file $build/global_route/congestion.rpt -verbose
 

@@ -1,10 +1,37 @@
 # Scan chain stitching
 source $::env(PROJECT)/flow/setup.tcl
 source $::env(PROJECT)/flow/config.tcl
-open_stage place
+open_stage cts
+set ::clock_tree_built 1
 read_mode func
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 set block [ord::get_db_block]
+
+# Find the leaf of the clock tree that clocks a flop
+# A flop behind a small clock gate without a buffer of its own belongs to the leaf that clocks the gate.
+proc leaf_of {inst} {
+    set driver [clock_driver $inst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+        set parent [clock_driver $driver]
+        if {$parent ne "NULL"} {
+            return [$parent getName]
+        }
+    }
+    return [$driver getName]
+}
+proc clock_driver {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    return [$driver getInst]
+}
+proc clock_arrival {inst} {
+    return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+}
 
 # Sort the scan flops by clock
 # Synchronizer flops were never swapped to SDFH, so no chain can reach one.
@@ -23,24 +50,42 @@ foreach inst [$block getInsts] {
     }
     set clock [dict get $domain_of $name]
     lassign [$inst getLocation] x y
-    dict lappend flops $clock [list $inst $x $y]
+    dict lappend flops $clock [list $inst $x $y [leaf_of $inst] [clock_arrival $inst]]
 }
 puts "stitch: [llength [dict get $flops clk_core]] clk_core and [llength [dict get $flops hclk]] hclk scan flops"
 
-# Order one chain as a serpentine over lanes of the given height
-proc serpentine {members lane} {
-    set lanes {}
+# Order flops by leaf, with the leaves in a serpentine over lanes of the given height
+# Within a leaf the latest clocked flop comes first, so that a shift path never runs from an earlier clock to a later one inside a leaf.
+proc leaf_serpentine {members lane} {
+    set leaves {}
     foreach member $members {
-        dict lappend lanes [expr {int([lindex $member 2] / $lane)}] $member
+        dict lappend leaves [lindex $member 3] $member
+    }
+    set centres {}
+    dict for {leaf group} $leaves {
+        set sx 0.0
+        set sy 0.0
+        foreach member $group {
+            set sx [expr {$sx + [lindex $member 1]}]
+            set sy [expr {$sy + [lindex $member 2]}]
+        }
+        set n [llength $group]
+        lappend centres [list $leaf [expr {$sx / $n}] [expr {$sy / $n}]]
+    }
+    set lanes {}
+    foreach centre $centres {
+        dict lappend lanes [expr {int([lindex $centre 2] / $lane)}] $centre
     }
     set order {}
     set forward 1
     foreach index [lsort -integer [dict keys $lanes]] {
-        set sorted [lsort -integer -index 1 [dict get $lanes $index]]
+        set sorted [lsort -real -index 1 [dict get $lanes $index]]
         if {!$forward} {
             set sorted [lreverse $sorted]
         }
-        lappend order {*}$sorted
+        foreach centre $sorted {
+            lappend order {*}[lsort -real -decreasing -index 4 [dict get $leaves [lindex $centre 0]]]
+        }
         set forward [expr {!$forward}]
     }
     return $order
@@ -85,21 +130,21 @@ proc connect_chain {order in_port out_port} {
     }
 }
 
-# Cut the core flops into sixteen chains of equal length, in bands from south to north
+# Cut the core flops into sixteen chains of equal length, from south to north
 set core_chains 16
-set core [lsort -integer -index 2 [dict get $flops clk_core]]
+set lane [expr {12 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set core [leaf_serpentine [dict get $flops clk_core] $lane]
 set count [llength $core]
-set lane [expr {4 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $count / $core_chains}]
     set last [expr {($chain + 1) * $count / $core_chains - 1}]
-    set order [serpentine [lrange $core $first $last] $lane]
+    set order [lrange $core $first $last]
     connect_chain $order "scan_in\[$chain\]" "scan_out\[$chain\]"
     puts "stitch: chain $chain, clk_core, [llength $order] flops"
 }
 
 # Chain the AHB flops
-set order [serpentine [dict get $flops hclk] $lane]
+set order [leaf_serpentine [dict get $flops hclk] $lane]
 connect_chain $order "scan_in\[16\]" "scan_out\[16\]"
 puts "stitch: chain 16, hclk, [llength $order] flops"
 

@@ -35,6 +35,7 @@ set block [ord::get_db_block]
 set register_pins {}
 set macro_pins {}
 set macros {}
+set macro_clock_pins {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     foreach mterm [$master getMTerms] {
@@ -45,6 +46,7 @@ foreach inst [$block getInsts] {
         if {[$master isBlock]} {
             lappend macro_pins $name
             dict set macros [$inst getName] 1
+            dict lappend macro_clock_pins [$inst getName] $name
         } elseif {[string match ICG* [$master getName]]} {
             continue
         } else {
@@ -67,30 +69,76 @@ proc arrival {pin} {
     }
     return $value
 }
+# Find the clk_core registers, against which the macros' lead is measured
+set core_registers {}
+foreach cell [all_registers -clock [get_clocks clk_core] -cells] {
+    dict set core_registers [string map {\\ ""} [get_full_name $cell]] 1
+}
+
 set failed 0
 set worst -1.0
 set worst_pin ""
 set earliest 1e9
+set earliest_pin ""
 foreach pin $register_pins {
     set value [arrival $pin]
     if {$value > $worst} {
         set worst $value
         set worst_pin $pin
     }
-    if {$value < $earliest} {
+    if {$value < $earliest && [dict exists $core_registers [string map {\\ ""} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]} {
         set earliest $value
+        set earliest_pin $pin
     }
+}
+if {$earliest_pin eq ""} {
+    puts "insertion: FAIL, no clk_core register found"
+    exit 1
+}
+# Measure each macro's lead over the registers that launch into its inputs
+# Those registers decide the macro's input hold, which the lead is there to cover.
+set register_clock {}
+foreach pin $register_pins {
+    dict set register_clock [string map {\\ ""} [string range $pin 0 [expr {[string last / $pin] - 1}]]] $pin
 }
 set latest_macro -1.0
-foreach pin $macro_pins {
-    set value [arrival $pin]
-    if {$value > $latest_macro} {
-        set latest_macro $value
+set worst_lead 1e9
+set worst_lead_macro ""
+foreach macro [dict keys $macros] {
+    set macro_arrival -1.0
+    foreach pin [dict get $macro_clock_pins $macro] {
+        set macro_arrival [expr {max($macro_arrival, [arrival $pin])}]
+    }
+    set latest_macro [expr {max($latest_macro, $macro_arrival)}]
+    set inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
+    set launch_earliest 1e9
+    set launchers 0
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        set instance [string map {\\ ""} [get_full_name $start]]
+        if {![dict exists $register_clock $instance]} {
+            set instance [string range $instance 0 [expr {[string last / $instance] - 1}]]
+        }
+        if {![dict exists $register_clock $instance]} continue
+        incr launchers
+        set launch_earliest [expr {min($launch_earliest, [arrival [dict get $register_clock $instance]])}]
+    }
+    if {!$launchers} {
+        puts "insertion: FAIL, no register launches into $macro"
+        exit 1
+    }
+    set lead [expr {$launch_earliest - $macro_arrival}]
+    if {$lead < $worst_lead} {
+        set worst_lead $lead
+        set worst_lead_macro $macro
     }
 }
-set lead [expr {$earliest - $latest_macro}]
-puts [format "insertion: %s, registers %.1f to %.1f ps (latest %s), macros at most %.1f ps, lead %.1f ps" \
-    $corner $earliest $worst $worst_pin $latest_macro $lead]
+puts [format "insertion: %s, registers up to %.1f ps (latest %s), macros at most %.1f ps" \
+    $corner $worst $worst_pin $latest_macro]
+puts [format "insertion: %s, macro lead over the registers feeding it at least %.1f ps (%s)" \
+    $corner $worst_lead $worst_lead_macro]
+puts [format "insertion: %s, earliest clk_core register %.1f ps (%s), %.1f ps after the latest macro" \
+    $corner $earliest $earliest_pin [expr {$earliest - $latest_macro}]]
+set lead $worst_lead
 if {$worst > $limit_ps || $latest_macro > $limit_ps} {
     puts "insertion: FAIL at $corner, over $limit_ps ps"
     set failed 1

@@ -19,7 +19,7 @@ start_step() {
 }
 
 # Require each tool
-for tool in signoff yosys openroad verilator klayout python3; do
+for tool in signoff yosys openroad verilator iverilog klayout python3; do
     if ! command -v "$tool" > /dev/null; then
         echo "ci: $tool is not installed"
         echo "0 passed, 1 failed"
@@ -30,6 +30,7 @@ done
 rm -f build/ci/*.status
 start_step bench signoff run signoff/redgum_iotlb.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff
 start_step flow make ci-place
+start_step xcheck make check-xcheck
 wait
 
 # Bad inputs need the placed database
@@ -39,7 +40,7 @@ if [ "$(cat build/ci/flow.status)" = 0 ]; then
 fi
 
 # Summarize
-for name in bench flow own_checks_fail; do
+for name in bench flow xcheck own_checks_fail; do
     if [ ! -f "build/ci/$name.status" ]; then
         echo "ci: $name did not run"
         failed=$((failed + 1))

@@ -66,6 +66,20 @@ echo "case $name: running"
 CHECK_DB=$database CHECK_SETTINGS=$cases/$name.tcl $openroad "$PROJECT/scripts/check_floorplan.tcl" > "$work/$name.log" 2>&1
 expect "$name" settings "$work/$name.log" $?
 
+# Four-state reset check
+for name in xcheck_unreset_valid xcheck_undriven_ready; do
+    echo "case $name: running"
+    bash "$PROJECT/scripts/xcheck/run.sh" "$cases/$name.v" "$name" > "$work/$name.log" 2>&1
+    status=$?
+    if [ $status -ne 0 ] && grep -q "^xcheck: FAIL" "$work/$name.log"; then
+        echo "case $name: PASS, the four-state check failed as it must"
+        passed=$((passed + 1))
+    else
+        echo "case $name: FAIL, expected the four-state check to fail (see $work/$name.log)"
+        failed=$((failed + 1))
+    fi
+done
+
 # Netlist
 name=slvt_heavy
 echo "case $name: running"
