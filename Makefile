@@ -145,8 +145,8 @@ signoff: gds
 	exit $$status
 
 # Own checks of the stitched and final databases
-check-scan: stitch
-	bash scripts/scan/run.sh $(BUILD)/stitch/$(TOP).v $(BUILD)/stitch/chains.txt
+check-scan: final
+	bash scripts/scan/run.sh $(BUILD)/final/$(TOP).v $(BUILD)/stitch/chains.txt
 
 check-insertion: final
 	@for corner in ss ff; do \

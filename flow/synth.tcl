@@ -43,6 +43,13 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Keep one flop for each RTL register
+# Sign-off pairs the netlist's flops with the RTL's registers. Map register arrays word by word before memory sharing can widen them into one word under another name, and keep equal flops apart, because copies without a reset can start with different values.
+select -set elaborated w:*
+memory_map
+splitnets w:* @elaborated %d
+setattr -set keep 1 {t:$*dff*} {t:$*ff}
+
 # List the synchronizer instances
 # The elaborator names each module copy after its instance path, and scan leaves the flops below these paths alone.
 set file [open $out/synchronizers.txt w]

@@ -132,7 +132,8 @@ module iotlb_inv_seq #(
     reg [6:0]   work_context;
     reg [33:0]  work_group;
     reg [8:0]   work_remaining;
-    reg [3:0]   work_last_mask;
+    // Bank 0 of a range's last group is always covered, so only banks 3 to 1 are stored
+    reg [3:1]   work_last_mask;
     reg [3:0]   bank_valid_q;
 
     // Scan engine
@@ -315,7 +316,7 @@ module iotlb_inv_seq #(
             if (work_sweep | (work_remaining != 9'd1)) begin
                 bank_valid_q <= 4'hF;
             end else begin
-                bank_valid_q <= work_last_mask;
+                bank_valid_q <= {work_last_mask, 1'b1};
             end
         end else if (work_draining) begin
             work_tail <= work_tail - 2'd1;
@@ -333,7 +334,7 @@ module iotlb_inv_seq #(
             work_context <= load_context;
             work_group <= load_sweep ? 34'd0 : load_group;
             work_remaining <= load_remaining;
-            work_last_mask <= load_last_mask;
+            work_last_mask <= load_last_mask[3:1];
         end else if (work_advance) begin
             work_group <= work_group + 34'd1;
             work_remaining <= work_remaining - 9'd1;
