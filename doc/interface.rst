@@ -951,8 +951,9 @@ Where requests meet
      - The sweep takes the bank first and the fill waits. A fill of the
        swept context whose miss entry was live at acceptance is stale and
        never written. A fill of the context written before the sweep reaches
-       the set is cleared by the sweep. A fill of another context is written
-       before or after the sweep and is kept either way.
+       the set is cleared by the sweep. A fill of another context is
+       never cleared by the sweep, but whether it is written at all is free
+       (see `Fill handling`_).
    * - A directory write and a lookup of that PASID at the same edge
      - A search at the edge at which the write takes effect sees the old
        entry. At the ports, a request transferred after the write's OKAY sees

@@ -105,6 +105,21 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -clk_nets {clk_core hclk}
 repair_clock_nets
 
+# Reconnect clock pins that the tree builder left open
+# It has dropped a copied gate's clock pin without a message, so such a copy takes the leaf of its original.
+set reconnected 0
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] ne "NULL"} continue
+    if {![regexp {^(.*)_clone[0-9]+$} [$inst getName] -> original_name]} {
+        error "cts: [$inst getName] has no clock after the tree"
+    }
+    $clock_pin connect [[[$block findInst $original_name] findITerm CLK] getNet]
+    incr reconnected
+}
+puts "cts: $reconnected clock pins reconnected"
+global_connect
+
 # Add a buffer driving a new clock net
 proc add_clock_buffer {master name x y input_net} {
     global block db

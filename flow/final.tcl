@@ -3,7 +3,7 @@ source $::env(PROJECT)/flow/setup.tcl
 source $::env(PROJECT)/flow/config.tcl
 open_stage detail_route
 
-# Fill the gaps left by the decaps
+# Fill any gap left after routing
 # Filler cells hold no metal, so they can follow the wires.
 set fillers {}
 foreach vt {R L SL} {

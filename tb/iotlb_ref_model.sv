@@ -23,7 +23,6 @@ package iotlb_ref_pkg;
     int        exact_latency;
     longint    accept_cycle;
     int        request_id;
-    bit        inv_at_accept;
     bit        held;
     int        held_request;
     bit [19:0] held_pasid;
@@ -82,6 +81,11 @@ package iotlb_ref_pkg;
   } inv_t;
 
   typedef struct {
+    longint accept_cycle;
+    longint end_cycle;
+  } inv_span_t;
+
+  typedef struct {
     bit [19:0] pasid;
     bit        valid;
     bit        enable;
@@ -129,10 +133,10 @@ package iotlb_ref_pkg;
     answer_t answers[$];
     record_t records[bit [63:0]][$];
     inv_t inv_queue[$];
+    inv_span_t inv_spans[$];
     longint inv_done[int];
     int inv_last_seq;
     longint last_inv_accept[bit [19:0]];
-    longint last_inv_accept_any;
     longint bank_fills[4][$];
     longint bank_fills_pruned[4];
 
@@ -157,7 +161,6 @@ package iotlb_ref_pkg;
       cycle = 0;
       errors = 0;
       inv_last_seq = 0;
-      last_inv_accept_any = -1000000;
       for (int b = 0; b < 4; b++)
         bank_fills_pruned[b] = -1000000;
       test_name = "bench";
@@ -187,6 +190,8 @@ package iotlb_ref_pkg;
         misses[t] = '{default: 0};
       answers.delete();
       records.delete();
+      foreach (inv_queue[i])
+        inv_spans.push_back('{inv_queue[i].accept_cycle, cycle});
       inv_queue.delete();
       for (int i = 0; i < CONTEXTS; i++) begin
         if (dir[i].valid && dir[i].enable)
@@ -494,7 +499,6 @@ package iotlb_ref_pkg;
       entry.exact_latency = exact_latency;
       entry.accept_cycle = cycle;
       entry.request_id = request_id;
-      entry.inv_at_accept = inv_queue.size() > 0;
       slots[port][slot] = entry;
       log[request_id].port = port;
       log[request_id].slot = slot;
@@ -546,6 +550,17 @@ package iotlb_ref_pkg;
       return 0;
     endfunction
 
+    // Tell whether any invalidation was outstanding at some edge from one cycle to another, both
+    // included. Spans end at the launch edge of the completion, or at the reset that dropped them.
+    function bit inv_outstanding_between(longint from, longint upto);
+      if (inv_queue.size() > 0 && inv_queue[0].accept_cycle <= upto)
+        return 1;
+      for (int i = inv_spans.size() - 1; i >= 0 && inv_spans[i].end_cycle >= from; i--)
+        if (inv_spans[i].accept_cycle <= upto)
+          return 1;
+      return 0;
+    endfunction
+
     function int fills_since(int bank, longint from);
       int found;
       found = 0;
@@ -555,14 +570,16 @@ package iotlb_ref_pkg;
       return found;
     endfunction
 
-    // A request is owed a hit once a fill of its page has settled in an undisturbed bank.
+    // A request is owed a hit once a fill of its page has settled in an undisturbed bank. A fill
+    // taken while an invalidation is active may be dropped, and a stale one always is, so the
+    // promise needs no invalidation outstanding from the fill's edge to the request's.
     function bit owed_hit(slot_t entry, output record_t owner);
       bit [63:0] candidates[2];
       record_t found;
       int bank;
       bit can_on;
       bit can_off;
-      if (entry.slot_fault || entry.inv_at_accept)
+      if (entry.slot_fault)
         return 0;
       enable_window(entry.pasid, entry.accept_cycle, cycle, can_on, can_off);
       if (can_off)
@@ -586,7 +603,7 @@ package iotlb_ref_pkg;
               continue;
             if (fills_since(bank, found.fill_cycle - HIT_AFTER_FILL) != 1)
               continue;
-            if (last_inv_accept_any >= found.miss_cycle - 300)
+            if (inv_outstanding_between(found.fill_cycle, entry.accept_cycle))
               continue;
             if (changed_since(entry.pasid, found.miss_cycle - 300))
               continue;
@@ -801,9 +818,12 @@ package iotlb_ref_pkg;
         return;
       records[entry.walk.key].push_back('{entry.walk.version, entry.walk.perm, entry.walk.ppn,
                                           entry.walk.large_page, entry.vpn, entry.miss_cycle, cycle});
+
+      // leave LARGE open for a 2 MB fill that may be stale or may never be written
       dir_entry = entry_of(entry.pasid);
       if (entry.walk.large_page && dir_entry >= 0) begin
-        if (last_inv_accept.exists(entry.pasid) && last_inv_accept[entry.pasid] + 300 >= entry.miss_cycle)
+        if (inv_queue.size() > 0
+            || (last_inv_accept.exists(entry.pasid) && last_inv_accept[entry.pasid] + 300 >= entry.miss_cycle))
           dir[dir_entry].large_known = 0;
         else
           dir[dir_entry].large_page = 1;
@@ -843,7 +863,6 @@ package iotlb_ref_pkg;
       entry.late = 0;
       inv_queue.push_back(entry);
       last_inv_accept[pasid] = cycle;
-      last_inv_accept_any = cycle;
     endfunction
 
     function void on_completion(bit [7:0] id);
@@ -856,6 +875,7 @@ package iotlb_ref_pkg;
         return;
       end
       head = inv_queue.pop_front();
+      inv_spans.push_back('{head.accept_cycle, cycle - 1});
       if (head.id != id)
         fail($sformatf("completion %02h, expected %02h (arrival order)", id, head.id));
       inv_done[head.seq] = cycle;

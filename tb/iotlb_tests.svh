@@ -1018,8 +1018,9 @@
   endtask
 
   // Misses allocated while a range is active, in the block of 2048 pages two above the range's
-  // own, are not covered, so their fills are cached. The fills are held until the range is no
-  // longer active, and every queue position takes one such range.
+  // own, are not covered. Their fills are held until the range has probed, and every queue
+  // position takes one such range. The fills are taken while the range is still outstanding, so
+  // no hit is owed for them afterwards and the lookups only check what they return.
   task automatic case_misses_beside_active_range();
     localparam int ENTRY_N = 31;
     localparam bit [19:0] PASID_N = 20'h0_4F4F;
@@ -1055,7 +1056,7 @@
 
       ids.delete();
       for (int b = 0; b < 4; b++)
-        ids.push_back(submit(b, PASID_N, pages[b] | 48'h30, 1'b0, EXPECT_HIT));
+        ids.push_back(submit(b, PASID_N, pages[b] | 48'h30, 1'b0, EXPECT_ANY));
       foreach (ids[i])
         wait_answer(ids[i]);
       drain();
@@ -2770,6 +2771,277 @@
         dir_check(i);
   endtask
 
+  // fills: fills taken while an invalidation is active, then the hit promise without one
+
+  task automatic test_fills();
+    start_run();
+    load_pasid(ENTRY_A, PASID_A);
+    load_pasid(ENTRY_B, PASID_B);
+    load_pasid(ENTRY_C, PASID_C);
+    fill_latency = 10;
+    hold_min = 2;
+    hold_max = 20;
+    for (int round = 0; round < 18; round++)
+      fills_behind_invalidation(round);
+    drain();
+    wait_core(20);
+    counters_check();
+  endtask
+
+  // Take one fill just before or after the acceptance and three more right behind it, so that
+  // the later ones arrive while the fill register still holds the first. Whether they are
+  // written is free, so only their answers and returned mappings are checked. Pages filled once
+  // nothing is outstanding must then hit as promised. The first fill is taken 0 to 3 cycles
+  // before the invalidation is presented, presented with it, or presented once it is accepted.
+  task automatic fills_behind_invalidation(int round);
+    bit [47:0] pages[4];
+    bit [47:0] fresh[4];
+    bit [63:0] keys[4];
+    bit [19:0] pasids[4];
+    int ids[$];
+    int handle;
+    int gap;
+    int kind;
+    int hits;
+    string taken;
+    string names[3];
+    names = '{"PASID-wide sweep of another PASID", "one-page range of another PASID",
+              "range of the same PASID beside the pages"};
+    kind = round % 3;
+    gap = round / 3;
+    note($sformatf("fills around a %s", names[kind]));
+
+    // hold one miss in every bank
+    for (int b = 0; b < 4; b++) begin
+      pasids[b] = b % 2 == 0 ? PASID_A : PASID_C;
+      pages[b] = make_va(26'h0F1_0000 + 26'(round * 8 + b), b, 30 + 7 * round + b, 12'h000);
+      fresh[b] = make_va(26'h0F2_0000 + 26'(round * 8 + b), b, 130 + 7 * round + b, 12'h000);
+      keys[b] = model.key_of(pasids[b], pages[b][47:12]);
+      hold_key[keys[b]] = 1'b1;
+    end
+    ids.delete();
+    for (int b = 0; b < 4; b++)
+      ids.push_back(submit(b, pasids[b], pages[b], 1'b0, EXPECT_MISS));
+    for (int b = 0; b < 4; b++)
+      wait_fill_held(keys[b]);
+
+    // take the first fill against the acceptance
+    if (gap < 4) begin
+      release_fills(keys[0]);
+      wait_fills_taken(keys[0]);
+      wait_core(gap);
+    end else if (gap == 4) begin
+      release_fills(keys[0]);
+    end
+    case (kind)
+      0: handle = invalidate(1'b0, PASID_B);
+      1: handle = invalidate(1'b1, PASID_B, pages[round % 4][47:12], 10'd0);
+      default: handle = invalidate(1'b1, PASID_A, {pages[0][47:22] ^ 26'h20, 10'd0}, 10'd31);
+    endcase
+    wait_accepted(handle);
+    if (gap == 5)
+      release_fills(keys[0]);
+    wait_fills_taken(keys[0]);
+
+    // take the other three back to back behind it
+    for (int b = 1; b < 4; b++)
+      release_fills(keys[b]);
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    taken = "";
+    for (int b = 0; b < 4; b++)
+      taken = $sformatf("%s %0d", taken, model.records[keys[b]][$].fill_cycle - inv_accept_cycle[handle]);
+    note($sformatf("fills taken at%s cycles from the acceptance", taken));
+    wait_complete(handle, 1000);
+
+    // look the pages up again, which refills any page that was dropped
+    wait_core(HIT_AFTER_FILL + 4);
+    ids.delete();
+    for (int b = 0; b < 4; b++)
+      ids.push_back(submit((b + 1) % PORTS, pasids[b], pages[b] | 48'h18, 1'b0, EXPECT_ANY));
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    hits = 0;
+    foreach (ids[i])
+      if (model.log[ids[i]].hit)
+        hits++;
+    note($sformatf("%0d of 4 pages filled during the invalidation were cached", hits));
+
+    // expect every page cached, since no fill of its set follows
+    wait_core(HIT_AFTER_FILL + 4);
+    ids.delete();
+    for (int b = 0; b < 4; b++)
+      ids.push_back(submit((b + 2) % PORTS, pasids[b], pages[b] | 48'h28, 1'b0, EXPECT_HIT));
+    foreach (ids[i])
+      wait_answer(ids[i]);
+
+    // fill new pages with nothing outstanding and hit them as promised
+    ids.delete();
+    for (int b = 0; b < 4; b++)
+      ids.push_back(submit(b, pasids[b], fresh[b], 1'b0, EXPECT_MISS));
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    wait_core(HIT_AFTER_FILL + 4);
+    ids.delete();
+    for (int b = 0; b < 4; b++)
+      ids.push_back(submit((b + 3) % PORTS, pasids[b], fresh[b] | 48'h38, 1'b0, EXPECT_HIT));
+    foreach (ids[i])
+      wait_answer(ids[i]);
+    drain();
+  endtask
+
+  // charges: descriptors charged to an invalidation as its last other count goes, at every offset
+
+  task automatic test_charges();
+    bit [19:0] pasids[4];
+    start_run();
+    load_pasid(ENTRY_A, PASID_A);
+    load_pasid(ENTRY_B, PASID_B);
+    load_pasid(ENTRY_C, PASID_C);
+    load_pasid(ENTRY_D, PASID_D);
+    pasids = '{PASID_A, PASID_B, PASID_C, PASID_D};
+    fill_latency = 8;
+    hold_min = 1;
+    hold_max = 4;
+    for (int offset = 0; offset <= 40; offset++) begin
+      charge_at_scan_end(pasids[offset % 4], offset);
+      charge_by_fill(pasids[(offset + 1) % 4], offset, 1'b0);
+      charge_by_fill(pasids[(offset + 2) % 4], offset, 1'b1);
+      charge_by_lookup(pasids[(offset + 3) % 4], offset);
+      if (offset % 10 == 9)
+        note($sformatf("offset %0d done, %0d invalidations completed", offset, model.counts[CNT_INVALIDATIONS]));
+    end
+    drain();
+    wait_core(20);
+    counters_check();
+  endtask
+
+  // Hold one translation on the last slot, which the scan reads last, and retire another one
+  // around the end of the scan. One lookup at the offset from the acceptance meets the probe and
+  // the scan on the slot that the scan reads about then. A second one, on the last slot of
+  // another port, is answered as the scan ends.
+  task automatic charge_at_scan_end(bit [19:0] pasid, int offset);
+    localparam int SCAN_LOOKUP = 80;
+    localparam int RETIRE_LEAD = 100;
+    bit [35:0] first;
+    int late_port;
+    int late;
+    int early;
+    int lookup;
+    int last_lookup;
+    int id;
+    int handle;
+    first = {26'h1C0_0000 + 26'(offset), 8'(offset * 5), 2'(offset)};
+    late_port = offset % PORTS;
+
+    // hold a hit on the last slot on even offsets and a fill answer on odd ones
+    if (offset % 2 == 0) begin
+      id = submit(late_port, pasid, {first + 36'd1, 12'h000}, 1'b0, EXPECT_MISS, 127, 0);
+      wait_answer(id);
+      wait_core(HIT_AFTER_FILL + 4);
+      late = submit(late_port, pasid, {first + 36'd1, 12'h008}, 1'b0, EXPECT_HIT, 127, HOLD_MANUAL);
+    end else begin
+      late = submit(late_port, pasid, {first + 36'd1, 12'h008}, 1'b0, EXPECT_MISS, 127, HOLD_MANUAL);
+    end
+    early = submit((offset + 1) % PORTS, pasid, {first, 12'h010}, 1'b0, EXPECT_MISS, 16 + offset, HOLD_MANUAL);
+    wait_answer(late);
+    wait_answer(early);
+    wait_core(HIT_AFTER_FILL + 4);
+
+    handle = invalidate(1'b1, pasid, first, 10'd1);
+    wait_accepted(handle);
+    wait_core(offset);
+    lookup = submit((offset + 2) % PORTS, pasid, {first, 12'h020}, 1'b0, EXPECT_ANY, 17 + offset);
+    wait_core(SCAN_LOOKUP);
+    last_lookup = submit((offset + 3) % PORTS, pasid, {first, 12'h030}, 1'b0, EXPECT_ANY, 127);
+    wait_core(RETIRE_LEAD - SCAN_LOOKUP);
+    retire_request(early);
+    wait_core(PROBE_SCAN + PROBE_EXTRA + 2 * PROGRESS_SLACK + 40 - RETIRE_LEAD - offset);
+    check_not_completed(handle, "the last slot holds a translation answered before the acceptance");
+    retire_request(late);
+    wait_answer(lookup);
+    wait_answer(last_lookup);
+    wait_complete(handle, 600);
+  endtask
+
+  // A counted miss passes its count to its fill's descriptor as the holder of the only other
+  // count retires. The fill is taken from 20 cycles before to 20 cycles after that retire, near
+  // the end of the scan for a range and near the end of the bank work for a sweep.
+  task automatic charge_by_fill(bit [19:0] pasid, int offset, bit sweep);
+    localparam int SCAN_RETIRE = 120;
+    localparam int SWEEP_RETIRE = 256;
+    bit [35:0] first;
+    bit [63:0] key;
+    int retire_at;
+    int holder;
+    int waiter;
+    int handle;
+    first = {26'h1C4_0000 + 26'(2 * offset + sweep), 8'(offset * 3 + 100), 2'(offset + 2)};
+    key = model.key_of(pasid, first + 36'd1);
+    holder = submit((offset + 2) % PORTS, pasid, {first, 12'h000}, 1'b0, EXPECT_MISS, 16 + offset, HOLD_MANUAL);
+    wait_answer(holder);
+    hold_key[key] = 1'b1;
+    waiter = submit(offset % PORTS, pasid, {first + 36'd1, 12'h040}, 1'b0, EXPECT_MISS, 126, HOLD_MANUAL);
+    wait_fill_held(key);
+
+    handle = sweep ? invalidate(1'b0, pasid) : invalidate(1'b1, pasid, first, 10'd1);
+    wait_accepted(handle);
+    retire_at = sweep ? SWEEP_RETIRE : SCAN_RETIRE;
+    for (int t = 0; t <= retire_at + 20; t++) begin
+      if (t == retire_at - 20 + offset)
+        release_fills(key);
+      if (t == retire_at)
+        retire_request(holder);
+      wait_core(1);
+    end
+    wait_answer(waiter);
+    wait_core((sweep ? SWEEP_LIMIT : PROBE_SCAN + PROBE_EXTRA) + 2 * PROGRESS_SLACK + 20 - retire_at);
+    check_not_completed(handle, "the answer to a miss sent before the acceptance is held");
+    retire_request(waiter);
+    wait_complete(handle, 600);
+  endtask
+
+  // Look up a cached page in the last group of a 700-page range around the end of its probe,
+  // as the holder of the only count retires, and keep whatever it returns open for a while.
+  task automatic charge_by_lookup(bit [19:0] pasid, int offset);
+    localparam int PAGES = 700;
+    localparam int LOOKUP_LEAD = 150;
+    localparam int PROBE_RETIRE = 170;
+    bit [35:0] first;
+    bit [35:0] last_page;
+    int holder;
+    int lookup;
+    int id;
+    int handle;
+    int bound;
+    first = {26'h1C8_0000 + 26'(offset), 10'd0};
+    last_page = first + 36'(PAGES - 4 + offset % 4);
+    id = submit(offset % PORTS, pasid, {last_page, 12'h000}, 1'b0, EXPECT_MISS, -1, 0);
+    holder = submit((offset + 1) % PORTS, pasid, {first + 36'(offset), 12'h000}, 1'b0, EXPECT_MISS, 16 + offset,
+                    HOLD_MANUAL);
+    wait_answer(id);
+    wait_answer(holder);
+    wait_core(HIT_AFTER_FILL + 4);
+
+    handle = invalidate(1'b1, pasid, first, 10'(PAGES - 1));
+    wait_accepted(handle);
+    lookup = -1;
+    for (int t = 0; t <= PROBE_RETIRE + 20; t++) begin
+      if (t == LOOKUP_LEAD + offset)
+        lookup = submit((offset + 2) % PORTS, pasid, {last_page, 12'h0A0}, 1'b0, EXPECT_ANY, 127, HOLD_MANUAL);
+      if (t == PROBE_RETIRE)
+        retire_request(holder);
+      wait_core(1);
+    end
+    wait_answer(lookup);
+    bound = completion_bound(1'b1, 1'b1, first, PAGES, 1'b0);
+    wait_core(bound + 2 * PROGRESS_SLACK + 20 - PROBE_RETIRE - 20);
+    if (model.log[lookup].hit)
+      check_not_completed(handle, "a hit on the old mapping is held");
+    retire_request(lookup);
+    wait_complete(handle, 600);
+  endtask
+
 
   task automatic run_test();
     case (test_name)
@@ -2783,6 +3055,8 @@
       "resets": test_resets();
       "errors": test_errors();
       "random": test_random();
+      "fills": test_fills();
+      "charges": test_charges();
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
   endtask
