@@ -22,7 +22,7 @@ export BUILD
 export TMPDIR := /tmp
 
 .PHONY: ci all synth floorplan power tap scan global_place repair place reports image \
-        cts stitch clock_repair global_route detail_route route final gds signoff check-scan check-insertion check-xcheck check-slvt-final model ci-place check check-constraints check-floorplan check-slvt \
+        cts stitch clock_repair global_route detail_route route final gds views signoff check-scan check-insertion check-xcheck check-slvt-final model ci-place check check-constraints check-floorplan check-slvt \
         test-cases bumps clean
 
 all: place reports image check
@@ -137,6 +137,14 @@ gds: final
 	           -rd seal_file="" -rd out_file=$(BUILD)/final/$(TOP).gds \
 	           -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py'
 
+# Hand-off timing views, one corner a session
+views: final
+	@for corner in ss ff; do \
+	    CORNERS=$$corner $(STAGE) $(BUILD)/views_$$corner -- $(SETUP) flow/views.tcl $(SDC_FILES) $(BUILD)/final/stamp \
+	        -- $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+	cp $(PROJECT)/constraints/$(TOP)_func.sdc $(PROJECT)/constraints/$(TOP)_common.sdc $(BUILD)/views/
+
 # Sign-off: the signoff command on the final database, then the own checks
 signoff: gds
 	@status=0; \
@@ -148,9 +156,10 @@ signoff: gds
 check-scan: final
 	bash scripts/scan/run.sh $(BUILD)/final/$(TOP).v $(BUILD)/stitch/chains.txt
 
-check-insertion: final
+check-insertion: views
 	@for corner in ss ff; do \
-	    CHECK_DB=$(BUILD)/final/$(TOP).odb CHECK_CORNER=$$corner $(OPENROAD) scripts/check_insertion.tcl | grep "^insertion:" || exit 1; \
+	    CHECK_DB=$(BUILD)/final/$(TOP).odb CHECK_CORNER=$$corner CHECK_SPEF=$(BUILD)/views/$(TOP)_$$corner.spef \
+	        $(OPENROAD) scripts/check_insertion.tcl | grep "^insertion:" || exit 1; \
 	done
 
 check-xcheck:

@@ -8,8 +8,9 @@ pins. Behaviour at the ports is specified in the document *redgum_iotlb
 interface*, and the design with its derivations in *redgum_iotlb
 specification*.
 
-This is a first version. RTL freeze has not been declared, so the outline
-and every figure that needs layout are marked below as not measured yet.
+RTL freeze is declared at commit 108d371, and the outline is fixed at a die
+of 183.168 x 274.752 um. Figures that need the routed layout name the run
+that gave them.
 
 Clocks
 ------
@@ -114,15 +115,15 @@ Pin sides and order
      - ``test_mode``, ``scan_en``, the scan inputs and outputs
 
 The west order matches the DMA engines' pin order, so their buses run
-straight across without crossing. Exact pin positions come from the LEF view,
-and are not measured yet.
+straight across without crossing. Exact pin positions come from the abstract LEF
+that ``make gds`` writes.
 
 Outline and routing
 -------------------
 
-The core is a 3:2 rectangle with its long edges west and east. The current
-estimate is 168 um wide by 252 um high, to be replaced by the trial
-synthesis figure and fixed at RTL freeze. Signals are routed on M1 to M7. M8
+The core is a 3:2 rectangle with its long edges west and east, 178.848 um
+wide by 270.270 um high, inside a die of 183.168 x 274.752 um. The outline is
+fixed at RTL freeze. Signals are routed on M1 to M7. M8
 and M9 carry the block's power grid, so you route no chip signals over the
 block.
 

@@ -10,8 +10,11 @@ descriptor that they cover is still in use.
 
 The block is implemented flat in ASAP7 at 900 MHz as one level named
 ``redgum_iotlb``. It holds about 50,000 standard cells and 12 SRAM macros.
-RTL freeze has not been declared yet, so the outline below is still derived
-from estimates and will be fixed at freeze.
+RTL freeze is declared at commit 108d371. From then on the RTL changes only
+for a reason from a report, a review or a failing test, and each change
+names it. The outline at freeze is a die of 183.168 x 274.752 um (50,326
+um2) with a core of 178.848 x 270.270 um, derived below from the frozen
+netlist of 99,295 cells at 54% utilization.
 
 What is seen at the ports and registers, with every number that verification
 needs, is given in the document *redgum_iotlb interface*. This document

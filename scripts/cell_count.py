@@ -12,6 +12,7 @@ GROUPS = [
     ("ties", r"^TIE"),
     ("taps", r"^TAPCELL"),
 ]
+PHYSICAL = r"^(DECAP|FILLER|TAPCELL)"
 
 
 def main():
@@ -20,7 +21,7 @@ def main():
     print(f"cells: reading {sys.argv[1]}")
     cells = Counter()
     macros = Counter()
-    instance = re.compile(r"^\s*(\w+)\s+\\?\S+\s*\($")
+    instance = re.compile(r"^\s*(\w+)\s+\\?\S+\s*\(")
     with open(sys.argv[1]) as netlist:
         for line in netlist:
             match = instance.match(line)
@@ -31,6 +32,9 @@ def main():
                 macros[name] += 1
             elif "_ASAP7_75t_" in name:
                 cells[name.split("_ASAP7_75t_")[0]] += 1
+    physical = sum(n for cell, n in cells.items() if re.match(r"^(DECAP|FILLER)", cell))
+    for cell in [cell for cell in cells if re.match(r"^(DECAP|FILLER)", cell)]:
+        del cells[cell]
     total = sum(cells.values())
     if total == 0:
         print("cells: FAIL, no standard cells found")
@@ -40,6 +44,8 @@ def main():
         count = sum(n for cell, n in cells.items() if re.match(pattern, cell))
         parts.append(f"{count} {label}")
     print(f"cells: {total} standard cells ({', '.join(parts)})")
+    if physical:
+        print(f"cells: {physical} decap and filler cells, not counted")
     print("cells: macros " + ", ".join(f"{n} {name}" for name, n in sorted(macros.items())))
 
 

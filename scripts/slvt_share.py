@@ -15,13 +15,19 @@ def limit_pct():
 
 def count_cells(path):
     counts = {"R": 0, "L": 0, "SL": 0}
+    physical = 0
     cell = re.compile(r"^\s*(\w+)_ASAP7_75t_(R|L|SL)\s+\S")
     with open(path) as netlist:
         for line in netlist:
             match = cell.match(line)
-            if match:
+            if not match:
+                continue
+            # Decaps and fillers carry no logic, so they are left out of the share
+            if re.match(r"(DECAP|FILLER)", match.group(1)):
+                physical += 1
+            else:
                 counts[match.group(2)] += 1
-    return counts
+    return counts, physical
 
 
 def main():
@@ -29,7 +35,9 @@ def main():
         sys.exit("usage: slvt_share.py NETLIST")
     path = sys.argv[1]
     print(f"slvt: reading {path}")
-    counts = count_cells(path)
+    counts, physical = count_cells(path)
+    if physical:
+        print(f"slvt: {physical} decap and filler cells left out")
     total = sum(counts.values())
     if total == 0:
         print("slvt: FAIL, no ASAP7 standard cells found")

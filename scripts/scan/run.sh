@@ -67,13 +67,13 @@ models=$work/cells.v
         awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' "$file"
     done
     cat "$here/cells.v"
+    cat "$cells/empty.v"
 } > "$work/cells_rvt.v"
 [ -s "$work/cells_rvt.v" ] || fail "no cell models under $cells"
 {
     cat "$work/cells_rvt.v"
     sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$work/cells_rvt.v"
     sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$work/cells_rvt.v"
-    cat "$cells/empty.v"
 } > "$models"
 
 # Build the simulator
