@@ -17,10 +17,10 @@ report_worst_slack -min
 
 # Buffer the clock gates' enable nets
 # Each copy of a gate loads its enable and scan enable nets again, which leaves slow drivers with up to 30 loads.
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 
 # Repair setup at SS and hold at both corners
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

@@ -45,6 +45,7 @@ set m7_spacing 0.544
 set m7_pitch 10.8
 set top_width 1.6
 set top_spacing 2.0
+set top_pitch 10.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 

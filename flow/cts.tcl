@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
         set x [expr {$sum_x / [llength $part]}]
         set y [expr {$sum_y / [llength $part]}]
         set loads [llength $part]
-        set master [$db findMaster [expr {$loads > 6 ? "ICGx3_ASAP7_75t_SL" : ($loads > 3 ? "ICGx2_ASAP7_75t_SL" : "ICGx1_ASAP7_75t_SL")}]]
+        set master [$db findMaster [expr {$loads > 8 ? "ICGx4_ASAP7_75t_SL" : ($loads > 5 ? "ICGx3_ASAP7_75t_SL" : ($loads > 2 ? "ICGx2_ASAP7_75t_SL" : "ICGx1_ASAP7_75t_SL"))}]]
         if {$part_index == 0} {
             $inst swapMaster $master
             $inst setLocation $x $y

@@ -18,7 +18,9 @@ global_route -congestion_iterations 100 \
 repair_antennas -iterations 5 -ratio_margin 30
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Repair slew with margin, since routed nets come out slower than their estimate
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

@@ -37,12 +37,13 @@ set bump_columns [bump_lines $die_width]
 set bump_rows [bump_lines $die_height]
 
 # Find where the strap pairs start
-# A VDD and a VSS strap run under every bump column on M9 and under every bump row on M8, one on each side of the bump centre. The offset counts to the first strap's centre.
+# A VDD and a VSS strap run every 10 um on M9 and M8, and one pair is centred under every bump column and row. The offset counts to the first strap's centre.
+# With pairs only under the bumps, the drop reached 7.2% at the measured load, since M5 to M7 had to carry the current 25 um sideways.
 set pair_offset [expr {($top_width + $top_spacing) / 2}]
-set m9_offset [expr {[lindex $bump_columns 0] - $pair_offset - $core_x0}]
-set m8_offset [expr {[lindex $bump_rows 0] - $pair_offset - $core_y0}]
-while {$m9_offset < 0} { set m9_offset [expr {$m9_offset + $bump_pitch}] }
-while {$m8_offset < 0} { set m8_offset [expr {$m8_offset + $bump_pitch}] }
+set m9_offset [expr {fmod([lindex $bump_columns 0] - $pair_offset - $core_x0, $top_pitch)}]
+set m8_offset [expr {fmod([lindex $bump_rows 0] - $pair_offset - $core_y0, $top_pitch)}]
+while {$m9_offset < 0} { set m9_offset [expr {$m9_offset + $top_pitch}] }
+while {$m8_offset < 0} { set m8_offset [expr {$m8_offset + $top_pitch}] }
 
 # Keep M6 out of the central channel
 # The channel carries the crossbars on M2, M4 and M6, so its M6 tracks stay free. A temporary obstruction stops the M6 straps at its edges.
@@ -58,8 +59,8 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $bump_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $bump_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

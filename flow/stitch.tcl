@@ -148,6 +148,36 @@ set order [leaf_serpentine [dict get $flops hclk] $lane]
 connect_chain $order "scan_in\[16\]" "scan_out\[16\]"
 puts "stitch: chain 16, hclk, [llength $order] flops"
 
+# Buffer the scan ports
+# The chains take over the port nets, so a port can reach a flop directly. Each such port gets a buffer of its own.
+estimate_parasitics -placement
+set port_buffers 0
+foreach port [get_ports {scan_in* scan_out*}] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0 + 1.0}]]
+    if {[get_property $port direction] eq "input"} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        if {![llength $loads]} continue
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins $loads \
+            -location $location -buffer_name scan_port_buffer_$port_buffers
+    } else {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+            -location $location -buffer_name scan_port_buffer_$port_buffers
+    }
+    incr port_buffers
+}
+global_connect
+puts "stitch: $port_buffers scan port buffers"
+
 # Write the chain lengths for the shift check
 file mkdir $build/stitch
 set file [open $build/stitch/chains.txt w]
