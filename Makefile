@@ -22,7 +22,7 @@ export BUILD
 export TMPDIR := /tmp
 
 .PHONY: ci all synth floorplan power tap scan global_place repair place reports image \
-        cts stitch clock_repair global_route detail_route route final gds views signoff check-scan check-insertion check-xcheck check-slvt-final model ci-place check check-constraints check-floorplan check-slvt \
+        cts stitch clock_repair global_route detail_route route final gds views signoff check-ir power-reports check-scan check-insertion check-xcheck check-slvt-final model ci-place check check-constraints check-floorplan check-slvt \
         test-cases bumps clean
 
 all: place reports image check
@@ -149,8 +149,20 @@ views: final
 signoff: gds
 	@status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
-	$(MAKE) --no-print-directory check-scan check-insertion check-xcheck check-slvt-final || status=1; \
+	$(MAKE) --no-print-directory check-scan check-insertion check-xcheck check-slvt-final check-ir power-reports || status=1; \
 	exit $$status
+
+# Static IR drop at 1.25 times the virus load, from the sign-off run's solution, with its map
+check-ir:
+	python3 scripts/ir_map.py build/signoff/$(TOP)/ir $(BUILD)/final/ir_map.png
+
+# Power of the whole virus run and of the sustained workload, beside the virus window that sign-off judges
+power-reports: gds
+	@for name in virus_run sustained; do \
+	    signoff run signoff/power/$(TOP)_$$name.toml --only power --out build/signoff/power_$$name | grep -v "^ *note" || exit 1; \
+	    python3 -c "import json, sys; figures = json.load(open(sys.argv[1]))['figures']; print(sys.argv[2], {k: v for k, v in figures.items() if 'power' in k or 'workload' in k})" \
+	        build/signoff/power_$$name/report.json $$name; \
+	done
 
 # Own checks of the stitched and final databases
 check-scan: final

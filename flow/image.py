@@ -26,6 +26,18 @@ styles = {
     "M8": (0x8e44ad, 0x8e44ad, 1),
     "M9": (0xb7950b, 0xb7950b, 1),
 }
+# Add the signal layers for a routed picture
+if "wires" in globals() and wires == "1":
+    styles.update({
+        "M2": (0x5dade2, 0x5dade2, 1),
+        "M3": (0x48c9b0, 0x48c9b0, 1),
+        "M4": (0xf4d03f, 0xf4d03f, 1),
+        "M5": (0xeb984e, 0xeb984e, 1),
+        "M6": (0xec7063, 0xec7063, 1),
+        "M7": (0xaf7ac5, 0xaf7ac5, 1),
+    })
+    del styles["OUTLINE"]
+
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

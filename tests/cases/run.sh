@@ -80,6 +80,19 @@ for name in xcheck_unreset_valid xcheck_undriven_ready; do
     fi
 done
 
+# IR drop at 1.25 times load
+name=ir_high_drop
+echo "case $name: running"
+python3 "$PROJECT/scripts/ir_map.py" "$cases/$name" "$work/$name.png" > "$work/$name.log" 2>&1
+status=$?
+if [ $status -ne 0 ] && grep -q "ir: VDD FAIL" "$work/$name.log"; then
+    echo "case $name: PASS, the IR check failed as it must"
+    passed=$((passed + 1))
+else
+    echo "case $name: FAIL, expected the IR check to fail on VDD (see $work/$name.log)"
+    failed=$((failed + 1))
+fi
+
 # Netlist
 name=slvt_heavy
 echo "case $name: running"
