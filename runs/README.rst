@@ -5,8 +5,8 @@ Every run that decided something, newest last. Timing is at the SS corner
 (0.63 V, 100 C) after placement, with ideal clocks, scan flops and clock
 gates in, 5% derates and 35 ps setup uncertainty. Overflow is the global
 router's estimate on the placed database. From r05 on, timing is with
-propagated clocks after the tree. No run has finished detailed routing yet,
-so there is no DRC count.
+propagated clocks after the tree. r08 is the first run with a
+routed database.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +81,29 @@ so there is no DRC count.
      - not measured
      - not run
      - 48,230
+   * - r07
+     - f895b19
+     - clock tree and repair, stopped at global routing to take the synthesis fixes
+     - 98,786
+     - -0.02 after repair / not reported
+     - -0.02
+     - +3.99 (propagated)
+     - not measured
+     - not run
+     - 48,230
+   * - r08
+     - a067502
+     - GDS and the whole sign-off run (SIGNOFF FAIL, 0 router violations)
+     - 99,295
+     - -26.3 / +786.5 (SS, extracted)
+     - -191
+     - +1.0 (FF, extracted)
+     - 0
+     - 0 (deck), 0 router violations
+     - 48,337
+
+From r08 on, WNS, TNS and hold are sign-off's, with extracted parasitics at
+every corner, and hold is the worst over SS, TT and FF.
 
 r03 checked the landing commit: ``.ci/run`` passed in 19 minutes (bench 15
 of 15, mutants 26 of 30 and 15 of 20, flow to global placement with its own
@@ -94,4 +117,5 @@ placement with its own checks, and the bad inputs. A detailed route ran at
 the same time.
 
 Records: ``r01_first_placement.rst``, ``r02_clean_placement.rst``,
-``r04_queued_marks.rst`` and ``r05_first_tree.rst``.
+``r04_queued_marks.rst``, ``r05_first_tree.rst``, ``r07_clock_rebuild.rst``
+and ``r08_first_route.rst``.

@@ -8,76 +8,84 @@ tracks every translation that a DMA engine still holds, and completes the
 host's invalidations in arrival order once nothing they cover is in use. It is
 implemented flat in ASAP7 at 900 MHz, with 12 SRAM macros.
 
-The design is not signed off. It has been built through scan stitching, the
-clock tree and global routing; detailed routing, GDS, power, IR and the
-whole sign-off run are still to come.
+The design is not signed off. Run r08 took it from synthesis to a routed,
+DRC- and LVS-clean database and GDS, and the whole sign-off run on it ends in
+SIGNOFF FAIL: IR drop, setup at SS by 26 ps, clock port skew and slew, signal
+slew, unbuffered scan ports and the SDC's clock driver are open, each listed
+in `signoff/pending` with its figure.
 
-![Placed layout, run r04](runs/r04/placed.png)
+<img src="runs/r08/routed.png" alt="Routed layout, run r08" width="300">
 
-The picture is the placed block of run r04: the west band holds the four
+The picture is the routed block of run r08: the west band holds the four
 port slices with their descriptor macros, the two rows of bank macros face
 their bank channels, and the central channel runs west to east between the
 rows.
 
 ## Targets and measured results
 
+Figures from r08 are sign-off's, on the routed database with extracted
+parasitics, unless the row names an own check.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| translation hit latency | 8 cycles at most | 7 cycles | r04, 5437593 (bench) |
-| throughput, four ports on distinct banks | 4,000 per 1,000 cycles | 4,000 | r04, 5437593 (bench) |
-| sustained throughput, uniform traffic, 2% misses, 100-cycle fills | 2,500 per 1,000 cycles at least | 2,920 | r04, 5437593 (bench) |
-| PASID-wide sweep, invalidation to completion | 264 cycles at most | 263 | r04, 5437593 (bench) |
-| mutants caught, all / control | 85% / 70% | 96.7% / 90% (29 of 30, 18 of 20) | r06, 61db3ae (CI) |
-| size | about 50,000 cells (planned size corrected to about 100,000, see the specification) | 98,786 cells at synthesis, CONTEXTS 48 | r04, 5437593 |
-| starting utilization | 54% | 54.02%, die 182.95 x 274.43 um | r04, 5437593 |
-| SLVT share | 25% of cells at most | 6.4% after placement | r04, 5437593 |
-| placed setup WNS at SS, func (stage target) | -56 ps or better | -38.2 ps (TNS -234.7 ps) | r04, 5437593 |
-| placed setup WNS at SS, shift | 0 or better | +805.2 ps | r04, 5437593 |
-| global route overflow after placement | 0 | 0 | r04, 5437593 |
-| routed setup and hold at SS and FF, both modes | no negative slack | not run | |
-| clk_core insertion delay | 350 ps at most | 695 ps at SS, 406 ps at FF (estimated from placement) | r05, 5a8eab3 |
-| macro clock lead over the registers at FF | 45 ps at least | -296 ps | r05, 5a8eab3 |
-| setup WNS at SS, func, after global route | no negative slack | -102.3 ps (TNS -1,004.8 ps), hold -5.5 ps | r05, 5a8eab3 |
-| scan chains | 16 in clk_core, 1 in hclk | 16 of 1,116 or 1,117 flops and 1 of 70, shift simulation passes | r05, 4cc209b |
-| RTL line and branch coverage over all runs | 90% each | 100% / 100% (one written exclusion) | r06, 61db3ae (CI) |
-| static IR drop at 1.25 times power-virus power | 3% at most | not run | |
-| DRC and LVS | clean | not run | |
+| translation hit latency | 8 cycles at most | 7 cycles | r08, a067502 (bench) |
+| throughput, four ports on distinct banks | 4,000 per 1,000 cycles | 4,000 | r08, a067502 (bench) |
+| sustained throughput, uniform traffic, 2% misses, 100-cycle fills | 2,500 per 1,000 cycles at least | 2,920 | r08, a067502 (bench) |
+| PASID-wide sweep, invalidation to completion | 264 cycles at most | 263 | r08, a067502 (bench) |
+| mutants caught, all / control | 85% / 70% | 93.3% / 90% (28 of 30, 18 of 20) | r08, a067502 |
+| RTL line and branch coverage over all runs | 90% each | 100% / 100% (one written exclusion) | r08, a067502 |
+| size | about 50,000 cells (planned size corrected to about 100,000, see the specification) | 99,295 cells at synthesis; 117,318 routed with 7,983 taps, plus 173,492 decaps and fillers | r08, a067502 |
+| outline at RTL freeze | 54% starting utilization | die 183.168 x 274.752 um (50,326 um2), 54.01% at the floorplan, 60.1% routed | r08, a067502 |
+| SLVT share | 25% of cells at most | 10.1% routed (own check) | r08, a067502 |
+| setup WNS, func, SS / TT / FF | 0 or better | -26.3 ps (22 endpoints, TNS -191 ps) / +171.9 ps / +202.3 ps | r08, a067502 |
+| setup WNS, shift, SS / TT / FF | 0 or better | +786.5 / +892.2 / +951.2 ps | r08, a067502 |
+| hold WNS, both modes, SS / TT / FF | 0 or better | +27.7 / +15.1 / +1.0 ps | r08, a067502 |
+| global route overflow | 0 | 0 | r08, a067502 |
+| router violations and DRC | 0 | 0 and 0 (51,881 markers in the rules that stock blocks break, not judged) | r08, a067502 |
+| LVS | clean | pass (metal and vias traced to the cells' pins; ASAP7 has no LVS deck) | r08, a067502 |
+| clk_core insertion delay, SS / FF | 350 ps at most | 347.0 / 274.6 ps (own check, extracted) | r08, a067502 |
+| macro clock lead over the registers that feed them, FF | 45 ps at least | 29.4 ps (own check, extracted) | r08, a067502 |
+| clock port skew at clk_core port registers | 55.6 ps at most | 74.7 / 74.0 / 77.1 ps at SS / TT / FF | r08, a067502 |
+| clock pin slew | 60 ps at most | 65.7 ps at TT on 6 pins | r08, a067502 |
+| power, virus window | reported | 140.45 mW at TT (macros 78.6 mW, clock 17.8 mW) | r08, a067502 |
+| static IR drop at 1.25 times power-virus power | 3% at most | 9.00% on VDD, 8.98% on VSS (own check from sign-off's 7.20% and 7.18%) | r08, a067502 |
+| scan chains | 16 in clk_core, 1 in hclk | 16 of 1,118 or 1,119 flops and 1 of 70; shift simulation passes on the final netlist | r08, a067502 |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface and the review table; the protocol
-models (both pass with the specified rules, and every weaker rule from the
-reviews gives a counterexample); the RTL of every unit at full size,
-including the marking of queued lookups at a disable; the
-testbench, whose eleven runs pass on the RTL with the four bench goals met;
-mutants above their bars and full line and branch coverage, both in CI; the
-four-state reset check and the scan shift simulation; the placed func WNS at SS within the stage target
-(-38.2 ps against -56 ps); constraints for both modes, which the early
-sign-off passes on the placed database; the flow to detailed placement on
-the planned floorplan; and the own floorplan, constraint, SLVT and bump
-checks, each shown failing on a bad input in `tests/cases/`.
+models; the RTL of every unit at full size, frozen at 108d371 (see the
+specification); the testbench, whose runs pass on the RTL, the synthesized
+netlist and the final netlist with the four bench goals met; mutants above
+their bars and full line and branch coverage, both in CI; the flow from
+synthesis through scan stitching, clock tree, repair, global and detailed
+routing to the final database, GDS, abstract LEF and timing views;
+sign-off's equivalence, rtl, crossings, structure, placement, grid, routing,
+DRC and LVS checks, and hold at every corner; the own scan shift, four-state
+reset, insertion delay, SLVT and IR checks, each shown failing on a bad
+input. The design is flat, so flat timing across a hierarchy does not apply.
 
-Open:
-- Three mutants survive in r06. Two change nothing that a legal input can
-  show (a retire of a descriptor still in the pending register, and a
-  rewrite of a slot with its own data); the third completes an
-  invalidation one cycle early in an order that no run reaches yet.
-- The RTL does not write into its bank a fill that is neither stale nor a
-  fault when it arrives while an invalidation is busy and the fill command
-  register is full, although the interface says that such a fill is
-  written. The translation is answered but not cached, so the next lookup
-  misses again. No case holds the design to the interface here yet;
-  either the RTL or the interface has to change.
-- On the placed database, sign-off's rtl check could not match the next
-  state of 1,360 registers to the RTL (most of them bits of the trackers'
-  descriptor indexes and the AHB counters).
-- The first clock tree misses the insertion delay limit and gives the macros
-  no lead, and func setup misses by 102 ps after global route
-  (runs/r05_first_tree.rst). The scan chains follow placement and not the
-  tree, which cost 14,294 hold buffers.
-- Detailed routing, GDS, power, IR and the whole sign-off run have not been
-  done.
-- RTL freeze has not been declared.
+Open, each with its figure in `signoff/pending` and `runs/r08_first_route.rst`:
+- Static IR drop is 7.20% against 2.4% at the measured load (9.0% at 1.25
+  times). The M8 and M9 straps stood only under the bumps.
+- Setup at SS misses by 26.3 ps on 22 endpoints, and 240 pins miss the
+  signal slew limit at SS, on the copied clock gates' scan enables and the
+  test_mode buffer. Eleven scan ports reach a flop without a buffer.
+- Port skew at the clk_core port registers is 75 to 77 ps against 55.6 ps,
+  six clock pins have 65.7 ps of slew against 60 ps at TT, and the macros
+  lead the registers that feed them by 29.4 ps at FF against 45 ps.
+- The SDC drives the clock ports with a BUFx12f where the specification has
+  a BUFx2. With the BUFx2 the port took up to 114 ps of the insertion
+  budget, so the tree needs a buffer at the port first.
+- runs/signoff.csv has no row yet, so sign-off's record check errors.
+- Four mutants survive. Two change nothing that a legal input can show, one
+  completes an invalidation one cycle early in an order that no run reaches,
+  and one (a miss born in a range's first 2 MB group judged outside it)
+  escapes since the bench allows a fill taken during an invalidation to go
+  uncached.
+- The runs `+test=fills` and `+test=charges` are extra bench runs, which
+  mutants and coverage count but the bench gate does not, since design.json
+  holds 11 of its 12 runs.
 
 ## Building
 
@@ -85,10 +93,11 @@ Open:
 |---|---|
 | `make ci` | the test command: the bench through `signoff run --only lock,design,bench`, the flow to global placement with its own checks, and the early sign-off on the placed database |
 | `make place` | synthesis, floorplan, power grid, taps, scan replacement, global and detailed placement |
-| `make route` | scan stitching, clock tree with repair at SS and FF, global and detailed routing |
+| `make route` | clock tree, scan stitching after the tree, repair at SS and FF, global and detailed routing |
 | `make gds` | the final database, netlists, abstract LEF and GDS |
 | `make model` | the protocol models (Murphi, through rumur) and the throughput model, outside CI |
-| `make signoff` | every stage to GDS, the whole sign-off, then the own checks: scan shift, insertion delay, four-state reset check and SLVT share (not run to the end yet) |
+| `make signoff` | every stage to GDS and the timing views, the whole sign-off, then the own checks (scan shift, insertion delay, four-state reset, SLVT share, IR at 1.25 times load) and the power of the whole virus run and the sustained workload |
+| `make views` | SPEF and Liberty views at SS and FF, one corner a session, and the SDC |
 
 The project needs the installed `signoff` command (the sign-off tool: only
 its SIGNOFF PASS counts as signed off), Yosys with read_slang, OpenROAD,
