@@ -80,7 +80,9 @@ crossings, coverage (100% of lines and branches) and mutants (28 of 30 and
 
 Power in the virus window (1702.1 to 1986.5 ns) is 140.45 mW at TT, of which
 78.6 mW are the macros at the specification's figures, 17.8 mW the clock
-tree and 1.8 mW leakage. The own checks on the same database::
+tree and 1.8 mW leakage. The whole virus run (2,730 ns) averages 119.35 mW
+and the sustained workload (+test=workload, 13,456 ns) 112.6 mW, both from
+``make power-reports``. The own checks on the same database::
 
     insertion: ss, registers up to 347.0 ps (latest invalidation.in_vpn\[5\]$_DFF_P_/CLK), macros at most 177.3 ps
     insertion: ff, registers up to 274.6 ps (latest invalidation.in_vpn\[5\]$_DFF_P_/CLK), macros at most 125.2 ps
@@ -96,7 +98,10 @@ The IR map (``r08/ir_map.png``, white over 3% at 1.25 times load) is over
 the limit almost everywhere but along the east edge. The M8 and M9 straps
 stood only under the bump rows and columns, 50 um apart, so M5 to M7 carried
 the current up to 25 um sideways. The next run places an M8 and M9 pair
-every 10 um, still centred under each bump.
+every 10 um, still centred under each bump. The bump points in
+``flow/bumps.toml`` also dated from the r04 outline and lay up to 0.16 um off
+the r08 straps; sign-off accepted all 108 a net, and the next run writes them
+again from its own grid.
 
 Setup misses at SS come from paths that met timing on estimated parasitics
 with no margin. The slew misses are on the scan enable pins of the copied

@@ -47,7 +47,7 @@ parasitics, unless the row names an own check.
 | macro clock lead over the registers that feed them, FF | 45 ps at least | 29.4 ps (own check, extracted) | r08, a067502 |
 | clock port skew at clk_core port registers | 55.6 ps at most | 74.7 / 74.0 / 77.1 ps at SS / TT / FF | r08, a067502 |
 | clock pin slew | 60 ps at most | 65.7 ps at TT on 6 pins | r08, a067502 |
-| power, virus window | reported | 140.45 mW at TT (macros 78.6 mW, clock 17.8 mW) | r08, a067502 |
+| power, virus window / whole virus run / sustained workload | reported | 140.45 / 119.35 / 112.6 mW at TT (macros 78.6, 78.4 and 78.4 mW at the specification's figures) | r08, a067502 |
 | static IR drop at 1.25 times power-virus power | 3% at most | 9.00% on VDD, 8.98% on VSS (own check from sign-off's 7.20% and 7.18%) | r08, a067502 |
 | scan chains | 16 in clk_core, 1 in hclk | 16 of 1,118 or 1,119 flops and 1 of 70; shift simulation passes on the final netlist | r08, a067502 |
 
