@@ -157,7 +157,7 @@ top = "redgum_iotlb_tb"
 files = ["tb/iotlb_tb_pkg.sv", "tb/iotlb_ref_model.sv", "tb/redgum_iotlb_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=fills", "+test=charges"]
+plusargs = ["+test=fills", "+test=charges", "+test=active_misses"]
 
 # coverage
 [[coverage.exclude]]

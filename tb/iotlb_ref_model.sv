@@ -32,6 +32,7 @@ package iotlb_ref_pkg;
     int        held_version;
     longint    held_launch;
     longint    held_miss_cycle;
+    int        held_stale_seq;
   } slot_t;
 
   typedef struct {
@@ -41,6 +42,7 @@ package iotlb_ref_pkg;
     bit        write;
     longint    miss_cycle;
     walk_t     walk;
+    int        stale_seq;
   } miss_t;
 
   typedef struct {
@@ -51,6 +53,7 @@ package iotlb_ref_pkg;
     walk_t     walk;
     longint    miss_cycle;
     longint    fill_cycle;
+    int        stale_seq;
   } answer_t;
 
   typedef struct {
@@ -78,6 +81,7 @@ package iotlb_ref_pkg;
     longint    bound_end;
     longint    last_event;
     bit        late;
+    longint    active_until;
   } inv_t;
 
   typedef struct {
@@ -137,6 +141,7 @@ package iotlb_ref_pkg;
     longint inv_done[int];
     int inv_last_seq;
     longint last_inv_accept[bit [19:0]];
+    longint bank_work_end;
     longint bank_fills[4][$];
     longint bank_fills_pruned[4];
 
@@ -193,6 +198,7 @@ package iotlb_ref_pkg;
       foreach (inv_queue[i])
         inv_spans.push_back('{inv_queue[i].accept_cycle, cycle});
       inv_queue.delete();
+      bank_work_end = -1000000;
       for (int i = 0; i < CONTEXTS; i++) begin
         if (dir[i].valid && dir[i].enable)
           enable_history[dir[i].pasid].push_back('{cycle, cycle, 1'b0});
@@ -309,6 +315,18 @@ package iotlb_ref_pkg;
       if (large_page)
         return {vpn[35:9], 9'd0} <= last && {vpn[35:9], 9'h1FF} >= inv.vpn;
       return vpn >= inv.vpn && vpn <= last;
+    endfunction
+
+    // A miss that is outstanding at an acceptance, or allocated while the invalidation is active,
+    // is stale and counted. Only a miss whose page lies inside the range itself is judged, and only
+    // while the context and its enable have stood still, so the widening and a repoint stay out.
+    function void mark_stale(int tag, inv_t inv);
+      if (inv.active_until < 0 || !misses[tag].active || !covers(inv, misses[tag].pasid, misses[tag].vpn, 1'b0))
+        return;
+      if (entry_of(misses[tag].pasid) != inv.entry || changed_since(misses[tag].pasid, inv.accept_cycle - 300))
+        return;
+      if (misses[tag].stale_seq == 0 || inv.seq < misses[tag].stale_seq)
+        misses[tag].stale_seq = inv.seq;
     endfunction
 
     // directory
@@ -638,6 +656,7 @@ package iotlb_ref_pkg;
       int version;
       bit large_page;
       longint miss_cycle;
+      int stale_seq;
       string where;
       entry = slots[port][slot];
       where = $sformatf("port %0d slot %0d", port, slot);
@@ -702,6 +721,7 @@ package iotlb_ref_pkg;
         fail($sformatf("translation on %s while the PASID had no enabled entry", where));
 
       miss_cycle = -1;
+      stale_seq = 0;
       if (hit) begin
         count(CNT_HITS);
         if (entry.kind == EXPECT_MISS)
@@ -740,6 +760,7 @@ package iotlb_ref_pkg;
           version = answer.walk.version;
           large_page = answer.walk.large_page;
           miss_cycle = answer.miss_cycle;
+          stale_seq = answer.stale_seq;
           fill_wait = int'(cycle - answer.fill_cycle) - 1;
           log[entry.request_id].fill_wait = fill_wait;
           if (fill_wait > FILL_ANSWER_LIMIT)
@@ -758,6 +779,7 @@ package iotlb_ref_pkg;
       entry.held_version = version;
       entry.held_launch = cycle - 1;
       entry.held_miss_cycle = miss_cycle;
+      entry.held_stale_seq = stale_seq;
       slots[port][slot] = entry;
     endfunction
 
@@ -795,6 +817,12 @@ package iotlb_ref_pkg;
       misses[tag].write = write;
       misses[tag].miss_cycle = cycle;
       misses[tag].walk = walk(pasid, vpn, write);
+      misses[tag].stale_seq = 0;
+
+      // a miss sent while an invalidation is surely still active was allocated while it was
+      foreach (inv_queue[i])
+        if (cycle <= inv_queue[i].active_until)
+          mark_stale(int'(tag), inv_queue[i]);
       return misses[tag].walk;
     endfunction
 
@@ -813,11 +841,15 @@ package iotlb_ref_pkg;
       bank_fills[bank].push_back(cycle);
       if (bank_fills[bank].size() > 256)
         bank_fills_pruned[bank] = bank_fills[bank].pop_front();
-      answers.push_back('{tag, entry.pasid, entry.vpn, entry.write, entry.walk, entry.miss_cycle, cycle});
+      answers.push_back('{tag, entry.pasid, entry.vpn, entry.write, entry.walk, entry.miss_cycle, cycle,
+                          entry.stale_seq});
       if (entry.walk.fault)
         return;
-      records[entry.walk.key].push_back('{entry.walk.version, entry.walk.perm, entry.walk.ppn,
-                                          entry.walk.large_page, entry.vpn, entry.miss_cycle, cycle});
+
+      // A stale fill is never cached, so no later hit may return it.
+      if (entry.stale_seq == 0)
+        records[entry.walk.key].push_back('{entry.walk.version, entry.walk.perm, entry.walk.ppn,
+                                            entry.walk.large_page, entry.vpn, entry.miss_cycle, cycle});
 
       // leave LARGE open for a 2 MB fill that may be stale or may never be written
       dir_entry = entry_of(entry.pasid);
@@ -833,8 +865,11 @@ package iotlb_ref_pkg;
     function void on_inv_accept(int seq, bit [7:0] id, bit range, bit [19:0] pasid, bit [35:0] vpn, bit [9:0] pages);
       inv_t entry;
       bit has_entry;
+      bit in_doubt;
       int plain;
       int wide;
+      int cost;
+      longint last_bank;
       if (inv_queue.size() >= INV_DEPTH)
         fail($sformatf("invalidation %02h accepted with %0d already outstanding", id, inv_queue.size()));
       entry.seq = seq;
@@ -861,8 +896,31 @@ package iotlb_ref_pkg;
         entry.bound_end += longint'(inv_queue[i].bound);
       entry.last_event = cycle;
       entry.late = 0;
+
+      // Bound the end of the active window from below. Bank work runs in arrival order, a probe
+      // takes C bank cycles and a sweep 256, and the window lasts three cycles beyond the last.
+      // One cycle of that is left as margin.
+      in_doubt = 0;
+      for (int i = 0; i < CONTEXTS; i++)
+        if (dir_write_open[i])
+          in_doubt = 1;
+      cost = 0;
+      if (entry.entry >= 0 && !in_doubt)
+        cost = range ? probe_cycles(vpn, int'(pages) + 1) : SWEEP_SETS;
+      if (cost > SWEEP_SETS)
+        cost = SWEEP_SETS;
+      entry.active_until = -1;
+      if (cost > 0) begin
+        last_bank = (cycle - 1 > bank_work_end ? cycle - 1 : bank_work_end) + longint'(cost);
+        bank_work_end = last_bank;
+        entry.active_until = last_bank + 2;
+      end
       inv_queue.push_back(entry);
       last_inv_accept[pasid] = cycle;
+
+      // misses still waiting for their fill
+      for (int t = 0; t < MISS_TAGS; t++)
+        mark_stale(t, entry);
     endfunction
 
     function void on_completion(bit [7:0] id);
@@ -899,6 +957,9 @@ package iotlb_ref_pkg;
                      && held.held_miss_cycle <= head.accept_cycle)
               fail($sformatf("completion %02h while port %0d slot %0d holds the answer to a miss sent at or before its acceptance (VPN %09h)",
                              id, p, s, held.held_vpn));
+            else if (held.held_stale_seq != 0 && held.held_stale_seq <= head.seq)
+              fail($sformatf("completion %02h while port %0d slot %0d holds the answer to a miss sent in cycle %0d, which an invalidation counted while active (VPN %09h)",
+                             id, p, s, held.held_miss_cycle, held.held_vpn));
           end
 
       // check fill answers not yet launched
@@ -910,6 +971,9 @@ package iotlb_ref_pkg;
                   && covers(head, answers[i].pasid, answers[i].vpn, answers[i].walk.large_page)))
             fail($sformatf("completion %02h while the answer to fill tag %0d (PASID %05h VPN %09h) has not left",
                            id, answers[i].tag, answers[i].pasid, answers[i].vpn));
+          else if (answers[i].stale_seq != 0 && answers[i].stale_seq <= head.seq)
+            fail($sformatf("completion %02h while the answer to counted fill tag %0d (PASID %05h VPN %09h, miss in cycle %0d) has not left",
+                           id, answers[i].tag, answers[i].pasid, answers[i].vpn, answers[i].miss_cycle));
         end
 
       // check misses still waiting for their fill
@@ -920,6 +984,9 @@ package iotlb_ref_pkg;
               || (misses[t].miss_cycle <= head.accept_cycle && covers(head, misses[t].pasid, misses[t].vpn, 1'b1)))
             fail($sformatf("completion %02h while miss tag %0d (PASID %05h VPN %09h) waits for its fill",
                            id, t, misses[t].pasid, misses[t].vpn));
+          else if (misses[t].stale_seq != 0 && misses[t].stale_seq <= head.seq)
+            fail($sformatf("completion %02h while counted miss tag %0d (PASID %05h VPN %09h, sent in cycle %0d) waits for its fill",
+                           id, t, misses[t].pasid, misses[t].vpn, misses[t].miss_cycle));
         end
 
       // mark a disabled entry clean after its PASID-wide invalidation

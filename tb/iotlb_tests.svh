@@ -3043,6 +3043,266 @@
   endtask
 
 
+  // active_misses: misses allocated while a range is active, in its first, middle and last 2 MB group
+
+  // Ranges as a start relative to an 8 MB boundary and a page count. Each queue position takes
+  // three of them, most spanning two or three 2 MB groups.
+  localparam int ACTIVE_STARTS[24] = '{-700, -37, -250, -300, 382, -511, -1, -64,
+                                       824, -1000, -3, -5, 504, -400, -129, 100,
+                                       -90, 510, -600, -17, -770, 1000, -200, -2};
+  localparam int ACTIVE_PAGES[24] = '{1000, 100, 300, 1024, 260, 513, 2, 64,
+                                      400, 1024, 9, 700, 16, 500, 1024, 200,
+                                      180, 600, 1000, 40, 800, 50, 1000, 400};
+
+  // untouched pages of the range and the group of each
+  bit [35:0] active_pages[$];
+  int active_groups[$];
+
+  task automatic test_active_misses();
+    bit [19:0] pasids[4];
+    start_run();
+    load_pasid(ENTRY_A, PASID_A);
+    load_pasid(ENTRY_B, PASID_B);
+    load_pasid(ENTRY_C, PASID_C);
+    load_pasid(ENTRY_D, PASID_D);
+    pasids = '{PASID_A, PASID_B, PASID_C, PASID_D};
+    fill_latency = 12;
+    fill_jitter = 24;
+
+    // The model judges a miss only when its context has stood still for 300 cycles.
+    wait_core(300);
+    for (int round = 0; round < 24; round++)
+      misses_under_range(round, pasids[round % 4], pasids[(round + 1) % 4]);
+    drain();
+    wait_core(20);
+    counters_check();
+  endtask
+
+  // Stream lookups of fresh pages in the range across its acceptance, every port on its own bank,
+  // and hold every translation. The model marks each miss that the rules make stale. Marked
+  // descriptors are retired one at a time, those born after the acceptance in the first group
+  // last, so the range must not complete while any of them is open. Every marked page is looked
+  // up again after the completion and must miss, because a stale fill is never cached.
+  task automatic misses_under_range(int round, bit [19:0] pasid, bit [19:0] other_pasid);
+    localparam int LATE_HOLD = 250;
+    localparam int RETIRE_FROM = 300;
+    localparam int CANDIDATE_GAP = 20;
+    bit [35:0] boundary;
+    bit [35:0] first;
+    bit [35:0] last;
+    bit [35:0] start;
+    bit [35:0] vpn;
+    bit [63:0] held_keys[$];
+    bit [35:0] requested[$];
+    int ids[$];
+    int marked[$];
+    int plain[$];
+    int candidates[$];
+    int again[$];
+    int order[$];
+    int group_count[3];
+    int first_marked;
+    int slot;
+    int descriptor;
+    int fillers;
+    int cost;
+    int lead;
+    int length;
+    int group;
+    int id;
+    int port;
+    int handle;
+    int expected_misses;
+    int refills;
+    bit behind_long;
+    string place;
+    bit descending;
+    longint accepted;
+
+    // place the range
+    boundary = 36'h0_00A5_0000 + 36'(round) * 36'h4000;
+    first = 36'(longint'(boundary) + longint'(ACTIVE_STARTS[round]));
+    length = ACTIVE_PAGES[round];
+    last = first + 36'(length - 1);
+    cost = probe_cycles(first, length);
+    behind_long = cost < 32 || round % 4 == 3;
+    lead = 3 + round % 5;
+    descending = round / INV_DEPTH == 1;
+
+    // collect pages of the first, middle and last group
+    active_pages.delete();
+    active_groups.delete();
+    for (int i = 0; i < 64 && first + 36'(i) <= last && (first + 36'(i)) >> 9 == first >> 9; i++) begin
+      vpn = first + 36'(i);
+      add_page(vpn, 0);
+    end
+    if ((last >> 9) - (first >> 9) >= 2) begin
+      start = ((first >> 9) + 36'd1) << 9;
+      for (int i = 0; i < 64; i++) begin
+        vpn = start + 36'(i);
+        add_page(vpn, 1);
+      end
+    end
+    start = last >> 9 << 9;
+    if (last >> 9 == first >> 9)
+      start = first + 36'd64;
+    if (last - 36'd63 > start)
+      start = last - 36'd63;
+    for (vpn = start; vpn <= last; vpn++)
+      add_page(vpn, 2);
+    group_count = '{0, 0, 0};
+    foreach (active_groups[i])
+      group_count[active_groups[i]]++;
+
+    // put the range at its queue position behind invalidations of an unloaded PASID
+    wait_invalidations();
+    slot = round % INV_DEPTH;
+    fillers = ((slot - next_inv_handle - (behind_long ? 1 : 0)) % INV_DEPTH + INV_DEPTH) % INV_DEPTH;
+    repeat (fillers)
+      void'(invalidate(1'b0, PASID_NONE));
+    wait_invalidations();
+    place = behind_long ? "behind a long range" : "alone";
+    note($sformatf("round %0d: range %09h + %0d pages (%0d bank cycles) at queue position %0d, %s, %0d/%0d/%0d pages by group",
+                   round, first, length, cost, slot, place, group_count[0], group_count[1], group_count[2]));
+
+    // miss early on one page a port, so that some fills come after the acceptance
+    for (int p = 0; p < PORTS; p++)
+      if (take_page(1, p, vpn)) begin
+        ids.push_back(submit(p, pasid, {vpn, any_offset()}, 1'b0, EXPECT_MISS, -1, HOLD_MANUAL));
+        requested.push_back(vpn);
+      end
+    wait_core(40 - lead);
+
+    // stream fresh pages through the acceptance, the first group's around it
+    for (int k = 0; k < lead + 8; k++)
+      for (int p = 0; p < PORTS; p++) begin
+        group = k >= lead - 2 && k <= lead + 3 ? 0 : (k % 3 == 0 ? 1 : (k % 3 == 1 ? 2 : 0));
+        if (take_page(group, p, vpn)) begin
+          ids.push_back(submit(p, pasid, {vpn, any_offset()}, p == 3 && k % 2 == 1, EXPECT_MISS, -1, HOLD_MANUAL));
+          requested.push_back(vpn);
+        end
+      end
+    wait_core(lead);
+    if (behind_long)
+      void'(invalidate(1'b1, other_pasid, boundary + 36'd4096, 10'd799));
+    handle = invalidate(1'b1, pasid, first, 10'(length - 1));
+    wait_accepted(handle);
+    accepted = inv_accept_cycle[handle];
+
+    // miss twice more during the bank work, holding those fills until the completion
+    for (int t = 0; t < RETIRE_FROM || !all_answered(ids); t++) begin
+      if (t == 20 || t == 90)
+        for (int p = 0; p < PORTS; p++)
+          if (take_page(t == 20 ? 1 : 2, p, vpn)) begin
+            held_keys.push_back(model.key_of(pasid, vpn));
+            hold_key[model.key_of(pasid, vpn)] = 1'b1;
+            ids.push_back(submit(p, pasid, {vpn, any_offset()}, 1'b0, EXPECT_MISS, -1, HOLD_MANUAL));
+            requested.push_back(vpn);
+          end
+      if (t == LATE_HOLD || completed(handle))
+        foreach (held_keys[i])
+          release_fills(held_keys[i]);
+      wait_core(1);
+      if (t > 4000)
+        abort_run($sformatf("round %0d: lookups not answered in %0d cycles", round, t));
+    end
+    foreach (held_keys[i])
+      release_fills(held_keys[i]);
+
+    // sort the descriptors by the marks of their misses
+    first_marked = 0;
+    foreach (ids[i]) begin
+      id = ids[i];
+      port = model.log[id].port;
+      descriptor = slot_of(id);
+      if (descriptor < 0 || !model.slots[port][descriptor].held || model.slots[port][descriptor].held_stale_seq == 0) begin
+        plain.push_back(i);
+      end else if (requested[i] >> 9 == first >> 9 && model.log[id].accept_cycle >= accepted - 4) begin
+        first_marked++;
+        candidates.push_back(i);
+      end else begin
+        marked.push_back(i);
+      end
+    end
+    order = candidates;
+    candidates.delete();
+    for (int p = 0; p < PORTS; p++)
+      foreach (order[i])
+        if (model.log[ids[order[i]]].port == (descending ? PORTS - 1 - p : p))
+          candidates.push_back(order[i]);
+
+    // retire the unmarked, then the marked, then the first group's late births one by one
+    foreach (plain[i])
+      if (slot_of(ids[plain[i]]) >= 0)
+        retire_request(ids[plain[i]]);
+    wait_core(4);
+    foreach (marked[i]) begin
+      retire_request(ids[marked[i]]);
+      wait_core(2);
+    end
+    foreach (candidates[i]) begin
+      wait_core(CANDIDATE_GAP);
+      retire_request(ids[candidates[i]]);
+    end
+    wait_complete(handle, 2000);
+    note($sformatf("round %0d: %0d lookups, %0d misses marked stale, %0d of them born after the acceptance in the first group, completed %0d cycles after the acceptance",
+                   round, ids.size(), marked.size() + first_marked, first_marked, inv_done_cycle[handle] - accepted));
+
+    // look every page up again: a marked page must miss
+    wait_core(HIT_AFTER_FILL + 4);
+    expected_misses = 0;
+    foreach (ids[i]) begin
+      port = int'(requested[i][1:0]);
+      if (is_plain(plain, i)) begin
+        again.push_back(submit(port, pasid, {requested[i], any_offset()}, 1'b0, EXPECT_ANY));
+      end else begin
+        again.push_back(submit(port, pasid, {requested[i], any_offset()}, 1'b0, EXPECT_MISS));
+        expected_misses++;
+      end
+    end
+    foreach (again[i])
+      wait_answer(again[i]);
+    refills = 0;
+    foreach (again[i])
+      if (!model.log[again[i]].hit)
+        refills++;
+    note($sformatf("round %0d: %0d of %0d pages missed again, %0d had to", round, refills, again.size(),
+                   expected_misses));
+    drain();
+  endtask
+
+  function automatic void add_page(bit [35:0] vpn, int group);
+    active_pages.push_back(vpn);
+    active_groups.push_back(group);
+  endfunction
+
+  // Take the lowest page of the group on the port's own bank, else of the next group.
+  function automatic bit take_page(int group, int port, output bit [35:0] vpn);
+    for (int g = 0; g < 3; g++)
+      foreach (active_pages[i])
+        if (active_groups[i] == (group + g) % 3 && int'(active_pages[i][1:0]) == port) begin
+          vpn = active_pages[i];
+          active_pages.delete(i);
+          active_groups.delete(i);
+          return 1;
+        end
+    return 0;
+  endfunction
+
+  function automatic bit all_answered(int ids[$]);
+    foreach (ids[i])
+      if (!model.log[ids[i]].answered)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit is_plain(int plain[$], int index);
+    foreach (plain[i])
+      if (plain[i] == index)
+        return 1;
+    return 0;
+  endfunction
+
   task automatic run_test();
     case (test_name)
       "smoke": test_smoke();
@@ -3057,6 +3317,7 @@
       "random": test_random();
       "fills": test_fills();
       "charges": test_charges();
+      "active_misses": test_active_misses();
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
   endtask
