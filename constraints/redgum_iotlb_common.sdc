@@ -38,8 +38,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-# The clocks arrive from the parent's clock tree, whose last buffer is a BUFx12f.
-set_driving_cell -lib_cell BUFx12f_ASAP7_75t_R -pin Y [get_ports {clk_core hclk}]
 set_load 5 [all_outputs]
 
 # Port budgets
