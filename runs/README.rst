@@ -101,6 +101,16 @@ routed database.
      - 0
      - 0 (deck), 0 router violations
      - 48,337
+   * - r09
+     - 4f3cd0e
+     - GDS and the whole sign-off run (0 router violations)
+     - 99,295
+     - -29.6 / pass (SS, extracted)
+     - -32
+     - -1.3 (FF, extracted)
+     - 0
+     - see the record
+     - 48,337
 
 From r08 on, WNS, TNS and hold are sign-off's, with extracted parasitics at
 every corner, and hold is the worst over SS, TT and FF.
@@ -117,5 +127,5 @@ placement with its own checks, and the bad inputs. A detailed route ran at
 the same time.
 
 Records: ``r01_first_placement.rst``, ``r02_clean_placement.rst``,
-``r04_queued_marks.rst``, ``r05_first_tree.rst``, ``r07_clock_rebuild.rst``
-and ``r08_first_route.rst``.
+``r04_queued_marks.rst``, ``r05_first_tree.rst``, ``r07_clock_rebuild.rst``,
+``r08_first_route.rst`` and ``r09_grid_mesh.rst``.

@@ -8,22 +8,22 @@ tracks every translation that a DMA engine still holds, and completes the
 host's invalidations in arrival order once nothing they cover is in use. It is
 implemented flat in ASAP7 at 900 MHz, with 12 SRAM macros.
 
-The design is not signed off. Run r08 took it from synthesis to a routed,
-DRC- and LVS-clean database and GDS, and the whole sign-off run on it ends in
-SIGNOFF FAIL: IR drop, setup at SS by 26 ps, clock port skew and slew, signal
-slew, unbuffered scan ports and the SDC's clock driver are open, each listed
-in `signoff/pending` with its figure.
+The design is not signed off. Runs r08 and r09 took it from synthesis to a
+routed, DRC- and LVS-clean database and GDS, and the whole sign-off run on
+r09 fails on IR drop, on setup at SS by 30 ps on 3 endpoints, on hold at FF
+by 1.3 ps on 5 endpoints, on one signal slew and on the clock port skew and
+slew. Each miss stands in `signoff/pending` with its figure.
 
-<img src="runs/r08/routed.png" alt="Routed layout, run r08" width="300">
+<img src="runs/r09/routed.png" alt="Routed layout, run r09" width="300">
 
-The picture is the routed block of run r08: the west band holds the four
+The picture is the routed block of run r09: the west band holds the four
 port slices with their descriptor macros, the two rows of bank macros face
 their bank channels, and the central channel runs west to east between the
 rows.
 
 ## Targets and measured results
 
-Figures from r08 are sign-off's, on the routed database with extracted
+Figures from r08 and r09 are sign-off's, on the routed database with extracted
 parasitics, unless the row names an own check.
 
 | target | limit | measured | run, commit |
@@ -32,24 +32,24 @@ parasitics, unless the row names an own check.
 | throughput, four ports on distinct banks | 4,000 per 1,000 cycles | 4,000 | r08, a067502 (bench) |
 | sustained throughput, uniform traffic, 2% misses, 100-cycle fills | 2,500 per 1,000 cycles at least | 2,920 | r08, a067502 (bench) |
 | PASID-wide sweep, invalidation to completion | 264 cycles at most | 263 | r08, a067502 (bench) |
-| mutants caught, all / control | 85% / 70% | 93.3% / 90% (28 of 30, 18 of 20) | r08, a067502 |
+| mutants caught, all / control | 85% / 70% | 96.7% / 90% (29 of 30, 18 of 20) | fc29d99 (bench run active_misses) |
 | RTL line and branch coverage over all runs | 90% each | 100% / 100% (one written exclusion) | r08, a067502 |
-| size | about 50,000 cells (planned size corrected to about 100,000, see the specification) | 99,295 cells at synthesis; 117,318 routed with 7,983 taps, plus 173,492 decaps and fillers | r08, a067502 |
+| size | about 50,000 cells (planned size corrected to about 100,000, see the specification) | 99,295 cells at synthesis; 117,302 routed with 7,983 taps, plus 173,403 decaps and fillers | r09, 4f3cd0e |
 | outline at RTL freeze | 54% starting utilization | die 183.168 x 274.752 um (50,326 um2), 54.01% at the floorplan, 60.1% routed | r08, a067502 |
-| SLVT share | 25% of cells at most | 10.1% routed (own check) | r08, a067502 |
-| setup WNS, func, SS / TT / FF | 0 or better | -26.3 ps (22 endpoints, TNS -191 ps) / +171.9 ps / +202.3 ps | r08, a067502 |
-| setup WNS, shift, SS / TT / FF | 0 or better | +786.5 / +892.2 / +951.2 ps | r08, a067502 |
-| hold WNS, both modes, SS / TT / FF | 0 or better | +27.7 / +15.1 / +1.0 ps | r08, a067502 |
-| global route overflow | 0 | 0 | r08, a067502 |
-| router violations and DRC | 0 | 0 and 0 (51,881 markers in the rules that stock blocks break, not judged) | r08, a067502 |
+| SLVT share | 25% of cells at most | 10.2% routed (own check) | r09, 4f3cd0e |
+| setup WNS, func, SS | 0 or better | -29.6 ps (3 endpoints, TNS -32 ps); TT and FF pass | r09, 4f3cd0e |
+| setup WNS, shift, all corners | 0 or better | pass (r08: +786.5 ps or more) | r09, 4f3cd0e |
+| hold WNS, both modes | 0 or better | -1.3 ps at FF (5 endpoints, TNS -4.4 ps); SS and TT pass | r09, 4f3cd0e |
+| global route overflow | 0 | 0 | r09, 4f3cd0e |
+| router violations and DRC | 0 | 0 and 0 (r08; r09's DRC in `runs/r09_grid_mesh.rst`) | r08, a067502; r09, 4f3cd0e |
 | LVS | clean | pass (metal and vias traced to the cells' pins; ASAP7 has no LVS deck) | r08, a067502 |
-| clk_core insertion delay, SS / FF | 350 ps at most | 347.0 / 274.6 ps (own check, extracted) | r08, a067502 |
-| macro clock lead over the registers that feed them, FF | 45 ps at least | 29.4 ps (own check, extracted) | r08, a067502 |
+| clk_core insertion delay, SS / FF | 350 ps at most | 339.5 / 267.9 ps (own check, extracted, BUFx12f clock driver) | r09, 4f3cd0e |
+| macro clock lead over the registers that feed them, FF | 45 ps at least | 24.9 ps (own check, extracted) | r09, 4f3cd0e |
 | clock port skew at clk_core port registers | 55.6 ps at most | 74.7 / 74.0 / 77.1 ps at SS / TT / FF | r08, a067502 |
 | clock pin slew | 60 ps at most | 65.7 ps at TT on 6 pins | r08, a067502 |
 | power, virus window / whole virus run / sustained workload | reported | 140.45 / 119.35 / 112.6 mW at TT (macros 78.6, 78.4 and 78.4 mW at the specification's figures) | r08, a067502 |
-| static IR drop at 1.25 times power-virus power | 3% at most | 9.00% on VDD, 8.98% on VSS (own check from sign-off's 7.20% and 7.18%) | r08, a067502 |
-| scan chains | 16 in clk_core, 1 in hclk | 16 of 1,118 or 1,119 flops and 1 of 70; shift simulation passes on the final netlist | r08, a067502 |
+| static IR drop at 1.25 times power-virus power | 3% at most | 6.63% on VDD, 6.84% on VSS (own check from sign-off's 5.30% and 5.48%) | r09, 4f3cd0e |
+| scan chains | 16 in clk_core, 1 in hclk | 16 of 1,118 or 1,119 flops and 1 of 70; shift simulation passes on the final netlist | r09, 4f3cd0e |
 
 ## What is closed and what is open
 
@@ -61,31 +61,31 @@ their bars and full line and branch coverage, both in CI; the flow from
 synthesis through scan stitching, clock tree, repair, global and detailed
 routing to the final database, GDS, abstract LEF and timing views;
 sign-off's equivalence, rtl, crossings, structure, placement, grid, routing,
-DRC and LVS checks, and hold at every corner; the own scan shift, four-state
+DRC and LVS checks (hold passed at every corner in r08); the own scan shift, four-state
 reset, insertion delay, SLVT and IR checks, each shown failing on a bad
 input. The design is flat, so flat timing across a hierarchy does not apply.
 
-Open, each with its figure in `signoff/pending` and `runs/r08_first_route.rst`:
-- Static IR drop is 7.20% against 2.4% at the measured load (9.0% at 1.25
-  times). The M8 and M9 straps stood only under the bumps.
-- Setup at SS misses by 26.3 ps on 22 endpoints, and 240 pins miss the
-  signal slew limit at SS, on the copied clock gates' scan enables and the
-  test_mode buffer. Eleven scan ports reach a flop without a buffer.
+Open, each with its figure in `signoff/pending`, `runs/r08_first_route.rst`
+and `runs/r09_grid_mesh.rst`:
+- Static IR drop is 5.30% and 5.48% against 2.4% at the measured load (6.8%
+  at 1.25 times). The drop gathers in the central channel, whose M6 straps
+  are held out for the crossbars.
+- Setup at SS misses by 29.6 ps on 3 endpoints and hold at FF by 1.3 ps on 5,
+  and the test_mode input buffer's input is at 333 ps of slew against 320 ps.
+  These are for an ECO on the routed database, which is not written yet.
 - Port skew at the clk_core port registers is 75 to 77 ps against 55.6 ps,
-  six clock pins have 65.7 ps of slew against 60 ps at TT, and the macros
-  lead the registers that feed them by 29.4 ps at FF against 45 ps.
-- The SDC drives the clock ports with a BUFx12f where the specification has
-  a BUFx2. With the BUFx2 the port took up to 114 ps of the insertion
-  budget, so the tree needs a buffer at the port first.
-- runs/signoff.csv has no row yet, so sign-off's record check errors.
-- Four mutants survive. Two change nothing that a legal input can show, one
-  completes an invalidation one cycle early in an order that no run reaches,
-  and one (a miss born in a range's first 2 MB group judged outside it)
-  escapes since the bench allows a fill taken during an invalidation to go
-  uncached.
-- The runs `+test=fills` and `+test=charges` are extra bench runs, which
-  mutants and coverage count but the bench gate does not, since design.json
-  holds 11 of its 12 runs.
+  six clock pins have 65.7 ps of slew against 60 ps at TT (both r08), and
+  the macros lead the registers that feed them by 24.9 ps at FF against 45 ps.
+- r08 and r09 were built with a BUFx12f driving the clock ports, where the
+  specification has a BUFx2. The SDC is back to the BUFx2 since e3b9a20,
+  which costs the port up to 114 ps of the 350 ps insertion budget; no run
+  has measured the tree with it yet.
+- Three mutants survive. Two change nothing that a legal input can show, and
+  one completes an invalidation one cycle early in an order that no run
+  reaches.
+- The runs `+test=fills`, `+test=charges` and `+test=active_misses` are extra
+  bench runs, which mutants and coverage count but the bench gate does not,
+  since design.json holds 11 of its 12 runs.
 
 ## Building
 
