@@ -53,6 +53,12 @@ BUFx12f clock driver, which e3b9a20 then took back out of the SDC.
    * - macro lead at FF (own check)
      - 29.4 ps
      - 24.9 ps
+   * - clock port skew, SS / TT / FF (limit 55.6 ps)
+     - 74.7 / 74.0 / 77.1 ps
+     - 68.8 / 68.2 / 71.3 ps
+   * - clock pin slew at TT (limit 60 ps)
+     - 65.7 ps on 6 pins
+     - pass
    * - cells, routed
      - 117,318
      - 117,302

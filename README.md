@@ -11,8 +11,7 @@ implemented flat in ASAP7 at 900 MHz, with 12 SRAM macros.
 The design is not signed off. Runs r08 and r09 took it from synthesis to a
 routed, DRC- and LVS-clean database and GDS, and the whole sign-off run on
 r09 fails on IR drop, on setup at SS by 30 ps on 3 endpoints, on hold at FF
-by 1.3 ps on 5 endpoints, on one signal slew and on the clock port skew and
-slew. Each miss stands in `signoff/pending` with its figure.
+by 1.3 ps on 5 endpoints, on one signal slew and on the clock port skew. Each miss stands in `signoff/pending` with its figure.
 
 <img src="runs/r09/routed.png" alt="Routed layout, run r09" width="300">
 
@@ -45,8 +44,8 @@ parasitics, unless the row names an own check.
 | LVS | clean | pass (metal and vias traced to the cells' pins; ASAP7 has no LVS deck) | r08, a067502 |
 | clk_core insertion delay, SS / FF | 350 ps at most | 339.5 / 267.9 ps (own check, extracted, BUFx12f clock driver) | r09, 4f3cd0e |
 | macro clock lead over the registers that feed them, FF | 45 ps at least | 24.9 ps (own check, extracted) | r09, 4f3cd0e |
-| clock port skew at clk_core port registers | 55.6 ps at most | 74.7 / 74.0 / 77.1 ps at SS / TT / FF | r08, a067502 |
-| clock pin slew | 60 ps at most | 65.7 ps at TT on 6 pins | r08, a067502 |
+| clock port skew at clk_core port registers | 55.6 ps at most | 68.8 / 68.2 / 71.3 ps at SS / TT / FF | r09, 4f3cd0e |
+| clock pin slew | 60 ps at most | pass (r08: 65.7 ps at TT on 6 pins) | r09, 4f3cd0e |
 | power, virus window / whole virus run / sustained workload | reported | 140.45 / 119.35 / 112.6 mW at TT (macros 78.6, 78.4 and 78.4 mW at the specification's figures) | r08, a067502 |
 | static IR drop at 1.25 times power-virus power | 3% at most | 6.63% on VDD, 6.84% on VSS (own check from sign-off's 5.30% and 5.48%) | r09, 4f3cd0e |
 | scan chains | 16 in clk_core, 1 in hclk | 16 of 1,118 or 1,119 flops and 1 of 70; shift simulation passes on the final netlist | r09, 4f3cd0e |
@@ -73,9 +72,9 @@ and `runs/r09_grid_mesh.rst`:
 - Setup at SS misses by 29.6 ps on 3 endpoints and hold at FF by 1.3 ps on 5,
   and the test_mode input buffer's input is at 333 ps of slew against 320 ps.
   These are for an ECO on the routed database, which is not written yet.
-- Port skew at the clk_core port registers is 75 to 77 ps against 55.6 ps,
-  six clock pins have 65.7 ps of slew against 60 ps at TT (both r08), and
-  the macros lead the registers that feed them by 24.9 ps at FF against 45 ps.
+- Port skew at the clk_core port registers is 68 to 71 ps against 55.6 ps,
+  and the macros lead the registers that feed them by 24.9 ps at FF against
+  45 ps. Clock pin slew, 65.7 ps against 60 ps at TT in r08, passes in r09.
 - r08 and r09 were built with a BUFx12f driving the clock ports, where the
   specification has a BUFx2. The SDC is back to the BUFx2 since e3b9a20,
   which costs the port up to 114 ps of the 350 ps insertion budget; no run
