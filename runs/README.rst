@@ -126,6 +126,11 @@ r06 checked the landing commit from an empty clone: ``.ci/run`` passed in
 placement with its own checks, and the bad inputs. A detailed route ran at
 the same time.
 
+The landing commit after r09 was checked from an empty clone of e3b9a20:
+``.ci/run`` passed in 19 minutes, with bench, coverage and mutants through the
+sign-off command, the flow to global placement with its early sign-off, the
+four-state reset check and the bad inputs.
+
 Records: ``r01_first_placement.rst``, ``r02_clean_placement.rst``,
 ``r04_queued_marks.rst``, ``r05_first_tree.rst``, ``r07_clock_rebuild.rst``,
 ``r08_first_route.rst`` and ``r09_grid_mesh.rst``.
