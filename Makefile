@@ -117,18 +117,18 @@ detail_route: global_route
 	    -- $(OPENROAD) flow/detail_route.tcl
 
 # Setup, hold and slew repair on the extracted routed database, then a detailed route of the changed nets
-# Not in the chain to the final database yet: on r10 its route reached 1,769,081 violations, with or without a full global route first.
+# Extraction runs in a session of its own (flow/eco_extract.tcl), since it rewrites the wires that the router reads.
 eco: detail_route
-	@CORNERS="ss ff" $(STAGE) $(BUILD)/eco -- $(SETUP) flow/eco.tcl flow/decaps.tcl $(SDC_FILES) $(BUILD)/detail_route/stamp \
-	    -- $(OPENROAD) flow/eco.tcl
-	@grep -A6 "^eco: before" $(BUILD)/eco/eco.log; grep -A6 "^eco: after" $(BUILD)/eco/eco.log
+	@CORNERS="ss ff" $(STAGE) $(BUILD)/eco -- $(SETUP) flow/eco_extract.tcl flow/eco.tcl $(SDC_FILES) $(BUILD)/detail_route/stamp \
+	    -- bash -c '$(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/eco.tcl'
+	@grep -A4 "^eco: before" $(BUILD)/eco/eco.log; grep -A4 "^eco: after" $(BUILD)/eco/eco.log
 
-route: detail_route
+route: eco
 
 # Fill, final views and GDS
 # The macros have no layout, so their cells stay empty in the GDS.
 final: route
-	@$(STAGE) $(BUILD)/final -- $(SETUP) flow/final.tcl $(BUILD)/detail_route/stamp \
+	@$(STAGE) $(BUILD)/final -- $(SETUP) flow/final.tcl $(BUILD)/eco/stamp \
 	    -- $(OPENROAD) flow/final.tcl
 
 gds: final

@@ -1,15 +1,16 @@
 # Engineering change on the routed database
+# Slew, setup and hold are repaired on the extracted wires (flow/eco_extract.tcl), and only the nets of new, resized
+# or moved cells and of their row neighbours are routed again: every other net keeps its wires and loses its route
+# guide, so that the detailed router leaves it alone. The decaps and fillers go back where they stood, except where
+# a changed cell now sits.
 source $::env(PROJECT)/flow/setup.tcl
 source $::env(PROJECT)/flow/config.tcl
 open_stage detail_route
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 set block [ord::get_db_block]
+set db [ord::get_db]
 
-# Extract the routed wires and read them at SS and FF
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file mkdir $build/eco
-write_spef $build/eco/${top}_routed.spef
+# Read the routed wires' parasitics at SS and FF
 set ::clock_tree_built 1
 read_mode func
 free_scan_enable
@@ -22,40 +23,191 @@ report_tns
 report_worst_slack -min
 report_tns -min
 
-# Record every instance, so that the nets of moved and new cells can be rerouted
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+# Record every cell, and every decap and filler with its place
+proc is_filler {master_name} {
+    return [expr {[string match DECAP* $master_name] || [string match FILLER* $master_name]}]
 }
+set before {}
+set fillers {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[is_filler $master]} {
+        lappend fillers [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+    } else {
+        dict set before [$inst getName] [list {*}[$inst getLocation] $master]
+    }
+}
+puts "eco: [dict size $before] cells, [llength $fillers] decaps and fillers recorded"
 
 remove_fillers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+global_route -congestion_iterations 100
 global_route -start_incremental
 
 # Repair slew, then setup at SS and hold at FF, on the extracted wires
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 5
+
+# Legalize only the new and resized cells
+# Every other cell is locked, so that its wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+puts "eco: [llength $locked] unchanged cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Put the decaps back before routing
-source $::env(PROJECT)/flow/decaps.tcl
-global_connect
-
-# Take the wires off every net whose cells changed or moved
-set touched {}
+# Find the cells that are new, resized or moved
+set changed {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match DECAP* $master] || [string match FILLER* $master]} continue
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] $master]} continue
+    lappend changed $inst
+}
+puts "eco: [llength $changed] cells new, resized or moved"
+
+# Put each decap and filler back unless a changed cell overlaps it
+proc threshold_of {master_name} {
+    if {![regexp {_(R|L|SL)$} $master_name -> vt]} {
+        error "eco: no threshold voltage in $master_name"
+    }
+    return $vt
+}
+set rows {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+set freed {}
+foreach filler $fillers {
+    lassign $filler name master x y orient
+    set master_object [$db findMaster $master]
+    set x_max [expr {$x + [$master_object getWidth]}]
+    set clear 1
+    if {[dict exists $rows $y]} {
+        foreach span [dict get $rows $y] {
+            if {[lindex $span 0] < $x_max && [lindex $span 1] > $x} {
+                set clear 0
+                break
+            }
+        }
+    }
+    if {!$clear} {
+        lappend freed [list $y $x $x_max [threshold_of $master] $orient]
+        continue
+    }
+    set inst [odb::dbInst_create $block $master_object $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+}
+puts "eco: $restored decaps and fillers restored in place, [llength $freed] dropped under changed cells"
+
+# Fill what the dropped decaps and the moved, resized or removed cells left free
+# The detailed placer's filler placement does not see the restored cells, so the gaps are filled here, each site
+# with a one-site filler of the threshold voltage that stood there before. These fillers hold no metal.
+dict for {name record} $before {
+    lassign $record x y master
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [list {*}[$inst getLocation] [[$inst getMaster] getName]] eq $record} continue
+    set orient R0
+    foreach row [$block getRows] {
+        if {[lindex [$row getOrigin] 1] == $y} {
+            set orient [$row getOrient]
+            break
+        }
+    }
+    lappend freed [list $y $x [expr {$x + [[$db findMaster $master] getWidth]}] [threshold_of $master] $orient]
+}
+set occupied {}
+set freed_rows {}
+foreach span $freed {
+    dict set freed_rows [lindex $span 0] 1
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[dict exists $freed_rows [$box yMin]]} {
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set site_width [[$db findMaster FILLERxp5_ASAP7_75t_R] getWidth]
+set gap_fillers 0
+foreach span $freed {
+    lassign $span y x0 x1 vt orient
+    set cuts {}
+    if {[dict exists $occupied $y]} {
+        foreach box [dict get $occupied $y] {
+            if {[lindex $box 0] < $x1 && [lindex $box 1] > $x0} {
+                lappend cuts $box
+            }
+        }
+    }
+    set cuts [lsort -integer -index 0 $cuts]
+    set x $x0
+    lappend cuts [list $x1 $x1]
+    foreach box $cuts {
+        while {$x + $site_width <= [lindex $box 0]} {
+            set inst [odb::dbInst_create $block [$db findMaster FILLERxp5_ASAP7_75t_$vt] eco_filler_$gap_fillers]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr gap_fillers
+            set x [expr {$x + $site_width}]
+        }
+        set x [expr {max($x, [lindex $box 1])}]
+    }
+}
+puts "eco: $gap_fillers one-site fillers in the freed sites"
+global_connect
+check_placement -verbose
+
+# Take the wires off every net of a changed cell and of its row neighbours
+# A new cell can block the pin access of the cells beside it.
+set touched {}
+proc touch_net {net} {
+    global touched
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+    }
+}
+set neighbour_reach 500
+foreach inst $changed {
     foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+        touch_net [$iterm getNet]
+    }
+}
+set changed_boxes {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    dict lappend changed_boxes [$box yMin] [list [expr {[$box xMin] - $neighbour_reach}] [expr {[$box xMax] + $neighbour_reach}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    if {[is_filler [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {![dict exists $changed_boxes [$box yMin]]} continue
+    foreach span [dict get $changed_boxes [$box yMin]] {
+        if {[lindex $span 0] < [$box xMax] && [lindex $span 1] > [$box xMin]} {
+            foreach iterm [$inst getITerms] {
+                touch_net [$iterm getNet]
+            }
+            incr neighbours
+            break
         }
     }
 }
@@ -65,13 +217,24 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: [dict size $touched] nets rerouted ($neighbours cells beside changed cells included)"
 global_route -end_incremental
 
 # Route the changed nets
+# A net with a route guide is routed afresh, so only the rerouted nets keep theirs.
+set kept 0
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]]} continue
+    $net clearGuides
+    incr kept
+}
+puts "eco: $kept nets keep their wires"
 detailed_route -output_drc $build/eco/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+save_stage eco
 
 # Extract again and report
+# The database is saved before this extraction, which rewrites its wires.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco/$top.spef
 foreach corner {ss ff} {
@@ -82,4 +245,3 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 report_tns -min
-save_stage eco
