@@ -1,8 +1,7 @@
 # Engineering change on the routed database
-# Slew, setup and hold are repaired on the extracted wires (flow/eco_extract.tcl), and only the nets of new, resized
-# or moved cells and of their row neighbours are routed again: every other net keeps its wires and loses its route
-# guide, so that the detailed router leaves it alone. The decaps and fillers go back where they stood, except where
-# a changed cell now sits.
+# Slew, setup and hold are repaired on the extracted wires (flow/eco_extract.tcl); only new and resized cells move,
+# the decaps and fillers go back where they stood except where a changed cell now sits, and the detailed router
+# routes every net again from the new guides.
 source $::env(PROJECT)/flow/setup.tcl
 source $::env(PROJECT)/flow/config.tcl
 open_stage detail_route
@@ -47,9 +46,10 @@ global_route -congestion_iterations 100
 global_route -start_incremental
 
 # Repair slew, then setup at SS and hold at FF, on the extracted wires
+# The margins cover the change of every net's wires in the new route.
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 8
 
 # Legalize only the new and resized cells
 # Every other cell is locked, so that its wires stay valid.
@@ -176,59 +176,21 @@ puts "eco: $gap_fillers one-site fillers in the freed sites"
 global_connect
 check_placement -verbose
 
-# Take the wires off every net of a changed cell and of its row neighbours
-# A new cell can block the pin access of the cells beside it.
-set touched {}
-proc touch_net {net} {
-    global touched
-    if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-    }
-}
-set neighbour_reach 500
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        touch_net [$iterm getNet]
-    }
-}
-set changed_boxes {}
-foreach inst $changed {
-    set box [$inst getBBox]
-    dict lappend changed_boxes [$box yMin] [list [expr {[$box xMin] - $neighbour_reach}] [expr {[$box xMax] + $neighbour_reach}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-    if {[is_filler [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {![dict exists $changed_boxes [$box yMin]]} continue
-    foreach span [dict get $changed_boxes [$box yMin]] {
-        if {[lindex $span 0] < [$box xMax] && [lindex $span 1] > [$box xMin]} {
-            foreach iterm [$inst getITerms] {
-                touch_net [$iterm getNet]
-            }
-            incr neighbours
-            break
-        }
-    }
-}
-dict for {name net} $touched {
+# Route every net again from its new guide
+# Routing only the changed nets (the others kept their wires and lost their guides) stopped on r10 with DRT-1231:
+# it stopped on the scan enable pin of an untouched register, whose nets had kept their wires. The whole
+# route, as in the detailed routing stage, needs no such state.
+global_route -end_incremental
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr rerouted
     }
 }
-puts "eco: [dict size $touched] nets rerouted ($neighbours cells beside changed cells included)"
-global_route -end_incremental
-
-# Route the changed nets
-# A net with a route guide is routed afresh, so only the rerouted nets keep theirs.
-set kept 0
-foreach net [$block getNets] {
-    if {[dict exists $touched [$net getName]]} continue
-    $net clearGuides
-    incr kept
-}
-puts "eco: $kept nets keep their wires"
+puts "eco: wires taken off $rerouted nets, all routed again"
 detailed_route -output_drc $build/eco/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 save_stage eco
 
