@@ -102,8 +102,7 @@ foreach inst [$block getInsts] {
         set x [expr {$sum_x / [llength $part]}]
         set y [expr {$sum_y / [llength $part]}]
         set loads [llength $part]
-        # Groups of nine to twelve registers get an ICGx5: most registers are gated, so the gate adds to the insertion delay.
-        set master [$db findMaster [expr {$loads > 8 ? "ICGx5_ASAP7_75t_SL" : ($loads > 5 ? "ICGx3_ASAP7_75t_SL" : ($loads > 2 ? "ICGx2_ASAP7_75t_SL" : "ICGx1_ASAP7_75t_SL"))}]]
+        set master [$db findMaster [expr {$loads > 8 ? "ICGx4_ASAP7_75t_SL" : ($loads > 5 ? "ICGx3_ASAP7_75t_SL" : ($loads > 2 ? "ICGx2_ASAP7_75t_SL" : "ICGx1_ASAP7_75t_SL"))}]]
         if {$part_index == 0} {
             $inst swapMaster $master
             $inst setLocation $x $y
@@ -228,41 +227,7 @@ proc move_root_to_port {port_name} {
     puts "cts: root [$root getName] of $port_name moved beside the port"
     return [[$root findITerm Y] getNet]
 }
-
-# Put an entry buffer at a clock port, ahead of the tree's root
-# The port's BUFx2 driver sees one short net, and the entry buffer drives a single wire to the root, which stays
-# where the tree builder put it, at the centre of its sinks. With the root itself beside the port (run r10), every
-# branch shared that wire, which carried 62.6 fF and took 80 ps at SS.
-proc add_entry_buffer {port_name master} {
-    global block db dbu
-    set port [$block findBTerm $port_name]
-    set port_net [$port getNet]
-    set roots {}
-    foreach iterm [$port_net getITerms] {
-        lappend roots $iterm
-    }
-    if {[llength $roots] != 1} {
-        error "cts: $port_name drives [llength $roots] cells after the tree, expected its root buffer alone"
-    }
-    set root_input [lindex $roots 0]
-    set box [$port getBBox]
-    set die [$block getDieArea]
-    set x [expr {[$box xMin] <= [$die xMin] ? [$box xMax] + $dbu : [$box xMin] - $dbu}]
-    set y [expr {[$box yMax] >= [$die yMax] ? [$box yMin] - 2 * $dbu : [$box yMin]}]
-    set entry [odb::dbInst_create $block [$db findMaster $master] ${port_name}_entry]
-    $entry setLocation $x $y
-    $entry setPlacementStatus PLACED
-    [$entry findITerm A] connect $port_net
-    $root_input disconnect
-    set trunk [odb::dbNet_create $block ${port_name}_trunk]
-    $trunk setSigType CLOCK
-    [$entry findITerm Y] connect $trunk
-    $root_input connect $trunk
-    set root [$root_input getInst]
-    puts "cts: entry buffer of $port_name beside the port, root [$root getName] kept at [$root getLocation]"
-    return [[$root findITerm Y] getNet]
-}
-set core_root_net [add_entry_buffer clk_core $clock_root_buffer]
+set core_root_net [move_root_to_port clk_core]
 move_root_to_port hclk
 
 # Feed the port registers' tree from the root
@@ -285,18 +250,10 @@ while {$leaf_net ne "NULL" && [$leaf_net getITermCount] == 1} {
 puts "cts: port tree fed from the clk_core root, $removed idle buffers removed"
 
 # Build the macro branch
-# The macros have an entry buffer of their own at the port, beside the registers' one, so that the root carries no macro branch.
-# One buffer for each row of macros, half way from the port to the row, hangs off it, and each macro gets its own last buffer at its clock pin. This keeps the macros ahead of the registers that feed them.
+# One buffer for each row of macros, half way to the row, hangs off the root's output beside the port, and each macro gets its own last buffer at its clock pin. This keeps the macros ahead of the registers that feed them.
 set port_box [[$block findBTerm clk_core] getBBox]
 set root_x [expr {[$port_box xMax] + 2 * $dbu}]
 set root_y [$port_box yMin]
-set macro_entry [odb::dbInst_create $block [$db findMaster $clock_root_buffer] macro_clock_entry]
-$macro_entry setLocation [expr {$root_x + 2 * $dbu}] $root_y
-$macro_entry setPlacementStatus PLACED
-[$macro_entry findITerm A] connect [[$block findBTerm clk_core] getNet]
-set macro_root_net [odb::dbNet_create $block macro_clock_entry_output]
-$macro_root_net setSigType CLOCK
-[$macro_entry findITerm Y] connect $macro_root_net
 set leaf_index 0
 dict for {group members} $groups {
     set sum_x 0
@@ -308,7 +265,7 @@ dict for {group members} $groups {
     set count [llength $members]
     set x [expr {($root_x + $sum_x / $count) / 2}]
     set y [expr {($root_y + $sum_y / $count) / 2}]
-    set group_net [add_clock_buffer $macro_root_buffer macro_clock_$group $x $y $macro_root_net]
+    set group_net [add_clock_buffer $macro_root_buffer macro_clock_$group $x $y $core_root_net]
     set by_macro {}
     foreach member $members {
         dict lappend by_macro [[[lindex $member 0] getInst] getName] $member
