@@ -177,9 +177,9 @@ global_connect
 check_placement -verbose
 
 # Route every net again from its new guide
-# Routing only the changed nets (the others kept their wires and lost their guides) stopped on r10 with DRT-1231:
-# it stopped on the scan enable pin of an untouched register, whose nets had kept their wires. The whole
-# route, as in the detailed routing stage, needs no such state.
+# Routing only the changed nets (the others kept their wires and lost their guides) stopped on r10 with DRT-1231
+# on the scan enable pin of an untouched register, whose nets had kept their wires. The whole route, as in the
+# detailed routing stage, needs no such state.
 global_route -end_incremental
 set rerouted 0
 foreach net [$block getNets] {
