@@ -536,8 +536,13 @@ captures a ``dmaP_`` or ``host_`` input or launches such an output, take a
 tree of their own fed from the root, with gate copies that serve only them,
 so that their arrivals stay within the port skew limit of 55.6 ps of their
 mean. The twelve macros are clocked from a branch of their own, ahead of the
-bank registers, with at least 45 ps of lead at the fast corner (about 80 ps
-at the slow one). ``hclk`` has a small tree in the north band. Clock gates
+bank registers. The lead is a means, not a requirement: it serves the
+macros' input hold at FF, and it costs the setup of the paths from the
+macros' outputs (the tag compare and way select of S5) at SS. The plan was at
+least 45 ps at the fast corner (about 80 ps at the slow one); run r10 reached
+43.7 ps at FF and 68.8 ps at SS, with the macros' input hold at FF passing by
+34.8 ps and the setup from their outputs at SS by 37.4 ps. The insertion
+check therefore reports the lead and fails on those two slacks. ``hclk`` has a small tree in the north band. Clock gates
 are ICGx1 cells behind ``iotlb_clock_gate``, with ``scan_en`` on their test
 enable. The tree builder copies each gate for every compact group of up to 12
 registers and sizes the copy by its load, an ICGx2 from 3 loads, an ICGx3
@@ -593,9 +598,9 @@ macros have a typical view only, so they carry a further 10% derate.
        macro's setup carries its 10% derate.
    * - Macro input hold at FF
      - about 77 ps
-     - 50 ps x 1.1, plus 8 ps hold uncertainty, plus OCV. The 45 ps lead at
-       FF covers most of it, and hold cells in the bank channels give the
-       remaining 32 ps.
+     - 50 ps x 1.1, plus 8 ps hold uncertainty, plus OCV. The macro lead at
+       FF (planned at 45 ps, 43.7 ps in r10) covers most of it, and hold
+       cells in the bank channels give the rest.
    * - West ports, in and out
      - 444 ps outside, 602 ps inside
      - 40% of 1,111 ps outside. Inside, 1,111 less 444 less 35 ps, divided

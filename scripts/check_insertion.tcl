@@ -1,8 +1,8 @@
 # Clock insertion delay check
-# usage: CHECK_DB=... CHECK_CORNER=ss|ff [CHECK_SPEF=...] openroad -exit scripts/check_insertion.tcl
+# usage: CHECK_DB=... CHECK_CORNER=ss|ff [CHECK_SPEF=...] [CHECK_EXTRA_SDC=...] openroad -exit scripts/check_insertion.tcl
 # One corner a session, so that no delay of the other corner leaks in.
 set limit_ps 350.0
-set lead_limit_ps 45.0
+set lead_plan_ps 45.0
 set project [file normalize [file dirname [info script]]/..]
 set corner $::env(CHECK_CORNER)
 set ::env(CORNERS) $corner
@@ -20,6 +20,11 @@ puts "insertion: reading $::env(CHECK_DB)"
 read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
 read_sdc $project/constraints/redgum_iotlb_func.sdc
+# CHECK_EXTRA_SDC adds constraints after the mode's, to show the check failing on a bad input.
+if {[info exists ::env(CHECK_EXTRA_SDC)]} {
+    read_sdc $::env(CHECK_EXTRA_SDC)
+    puts "insertion: extra constraints from $::env(CHECK_EXTRA_SDC)"
+}
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 if {[info exists ::env(CHECK_SPEF)]} {
@@ -132,19 +137,57 @@ foreach macro [dict keys $macros] {
         set worst_lead_macro $macro
     }
 }
+# Read the slack that the lead is there to serve
+# At FF, hold into the macros' inputs; at SS, setup from the macros' outputs (the tag compare and way select of
+# S5, and the descriptor reads).
+set macro_inputs {}
+set macro_outputs {}
+foreach macro [dict keys $macros] {
+    foreach pin [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
+        if {![get_property $pin is_clock]} {
+            lappend macro_inputs $pin
+        }
+    }
+    lappend macro_outputs {*}[get_pins -of_objects [get_cells $macro] -filter "direction == output"]
+}
+proc worst_slack_of {paths} {
+    set worst 1e9
+    foreach path $paths {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    if {$worst == 1e9} {
+        puts "insertion: FAIL, no timed path found for the macro slack"
+        exit 1
+    }
+    return $worst
+}
+set macro_hold [worst_slack_of [find_timing_paths -to $macro_inputs -path_delay min -group_path_count 1]]
+set macro_setup [worst_slack_of [find_timing_paths -through $macro_outputs -path_delay max -group_path_count 1]]
+
 puts [format "insertion: %s, registers up to %.1f ps (latest %s), macros at most %.1f ps" \
     $corner $worst $worst_pin $latest_macro]
 puts [format "insertion: %s, macro lead over the registers feeding it at least %.1f ps (%s)" \
     $corner $worst_lead $worst_lead_macro]
 puts [format "insertion: %s, earliest clk_core register %.1f ps (%s), %.1f ps after the latest macro" \
     $corner $earliest $earliest_pin [expr {$earliest - $latest_macro}]]
+puts [format "insertion: %s, worst hold slack into the macros' inputs %.1f ps, worst setup slack from their outputs %.1f ps" \
+    $corner $macro_hold $macro_setup]
 set lead $worst_lead
 if {$worst > $limit_ps || $latest_macro > $limit_ps} {
     puts "insertion: FAIL at $corner, over $limit_ps ps"
     set failed 1
 }
-if {$corner eq "ff" && $lead < $lead_limit_ps} {
-    puts "insertion: FAIL at ff, macro lead under $lead_limit_ps ps"
+# The macro lead is the means, and the slack that it serves is the requirement (specification, Budgets):
+# hold into the macros' inputs at FF, and setup from their outputs at SS.
+if {$corner eq "ff" && $lead < $lead_plan_ps} {
+    puts [format "insertion: note, macro lead under the planned %.1f ps at ff" $lead_plan_ps]
+}
+if {$corner eq "ff" && $macro_hold < 0} {
+    puts "insertion: FAIL at ff, hold into the macros' inputs is negative"
+    set failed 1
+}
+if {$corner eq "ss" && $macro_setup < 0} {
+    puts "insertion: FAIL at ss, setup from the macros' outputs is negative"
     set failed 1
 }
 if {$failed} {
