@@ -22,7 +22,7 @@ export BUILD
 export TMPDIR := /tmp
 
 .PHONY: ci all synth floorplan power tap scan global_place repair place reports image \
-        cts stitch clock_repair global_route detail_route eco route final gds views views-spef views-sdc views-lib views-layout signoff check-ir power-reports check-scan check-insertion check-xcheck check-slvt-final model ci-place check check-constraints check-floorplan check-slvt \
+        cts stitch clock_repair global_route detail_route eco eco_vt route final gds views views-spef views-sdc views-lib views-layout signoff check-ir power-reports check-scan check-insertion check-xcheck check-slvt-final model ci-place check check-constraints check-floorplan check-slvt \
         test-cases bumps ir-estimate clean
 
 all: place reports image check
@@ -123,12 +123,18 @@ eco: detail_route
 	    -- bash -c '$(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/eco.tcl'
 	@grep -A4 "^eco: before" $(BUILD)/eco/eco.log; grep -A4 "^eco: after" $(BUILD)/eco/eco.log
 
-route: eco
+# Threshold-voltage swaps for what setup misses remain, with no wire changed
+eco_vt: eco
+	@CORNERS="ss ff" $(STAGE) $(BUILD)/eco_vt -- $(SETUP) flow/eco_vt.tcl $(SDC_FILES) $(BUILD)/eco/stamp \
+	    -- $(OPENROAD) flow/eco_vt.tcl
+	@grep -A4 "^eco_vt: before" $(BUILD)/eco_vt/eco_vt.log; grep -B1 -A4 "^eco_vt: after" $(BUILD)/eco_vt/eco_vt.log
+
+route: eco_vt
 
 # Fill, final views and GDS
 # The macros have no layout, so their cells stay empty in the GDS.
 final: route
-	@$(STAGE) $(BUILD)/final -- $(SETUP) flow/final.tcl $(BUILD)/eco/stamp \
+	@$(STAGE) $(BUILD)/final -- $(SETUP) flow/final.tcl $(BUILD)/eco_vt/stamp \
 	    -- $(OPENROAD) flow/final.tcl
 
 gds: final
