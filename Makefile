@@ -116,8 +116,9 @@ detail_route: global_route
 	@$(STAGE) $(BUILD)/detail_route -- $(SETUP) flow/detail_route.tcl flow/decaps.tcl $(BUILD)/global_route/stamp \
 	    -- $(OPENROAD) flow/detail_route.tcl
 
-# Setup, hold and slew repair on the extracted routed database, then a detailed route of the changed nets
+# Setup, hold and slew repair on the extracted routed database, then a detailed route of every net
 # Extraction runs in a session of its own (flow/eco_extract.tcl), since it rewrites the wires that the router reads.
+# Not in the chain to the final database: in run r12 its route left 26 nets open.
 eco: detail_route
 	@CORNERS="ss ff" $(STAGE) $(BUILD)/eco -- $(SETUP) flow/eco_extract.tcl flow/eco.tcl $(SDC_FILES) $(BUILD)/detail_route/stamp \
 	    -- bash -c '$(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/eco.tcl'
@@ -129,12 +130,12 @@ eco_vt: eco
 	    -- $(OPENROAD) flow/eco_vt.tcl
 	@grep -A4 "^eco_vt: before" $(BUILD)/eco_vt/eco_vt.log; grep -B1 -A4 "^eco_vt: after" $(BUILD)/eco_vt/eco_vt.log
 
-route: eco_vt
+route: detail_route
 
 # Fill, final views and GDS
 # The macros have no layout, so their cells stay empty in the GDS.
 final: route
-	@$(STAGE) $(BUILD)/final -- $(SETUP) flow/final.tcl $(BUILD)/eco_vt/stamp \
+	@$(STAGE) $(BUILD)/final -- $(SETUP) flow/final.tcl $(BUILD)/detail_route/stamp \
 	    -- $(OPENROAD) flow/final.tcl
 
 gds: final

@@ -180,6 +180,8 @@ check_placement -verbose
 # Routing only the changed nets (the others kept their wires and lost their guides) stopped on r10 with DRT-1231
 # on the scan enable pin of an untouched register, whose nets had kept their wires. The whole route, as in the
 # detailed routing stage, needs no such state.
+# In run r12 the guides of the incremental global route were stale on 26 nets whose pins the repair had changed,
+# and those nets were left open, so the guides now come from a whole global route of the repaired database.
 global_route -end_incremental
 set rerouted 0
 foreach net [$block getNets] {
@@ -191,6 +193,7 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: wires taken off $rerouted nets, all routed again"
+global_route -congestion_iterations 100
 detailed_route -output_drc $build/eco/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 save_stage eco
 
