@@ -192,7 +192,7 @@ views: views-lib views-layout
 signoff: gds
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-scan check-insertion check-xcheck check-slvt-final check-ir power-reports || status=1; \
+	$(MAKE) --no-print-directory -k check-scan check-insertion check-xcheck check-slvt-final check-ir power-reports || status=1; \
 	exit $$status
 
 # Static IR drop at 1.25 times the virus load, from the sign-off run's solution, with its map
@@ -222,10 +222,12 @@ check-scan: final
 	bash scripts/scan/run.sh $(BUILD)/final/$(TOP).v $(BUILD)/stitch/chains.txt
 
 check-insertion: views
-	@for corner in ss ff; do \
+	@status=0; \
+	for corner in ss ff; do \
 	    CHECK_DB=$(BUILD)/final/$(TOP).odb CHECK_CORNER=$$corner CHECK_SPEF=$(BUILD)/views/$(TOP)_$$corner.spef \
-	        $(OPENROAD) scripts/check_insertion.tcl | grep "^insertion:" || exit 1; \
-	done
+	        $(OPENROAD) scripts/check_insertion.tcl | grep "^insertion:" || status=1; \
+	done; \
+	exit $$status
 
 check-xcheck:
 	bash scripts/xcheck/run.sh

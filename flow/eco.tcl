@@ -47,7 +47,7 @@ global_route -start_incremental
 
 # Repair slew, then setup at SS and hold at FF, on the extracted wires
 # The margins cover the change of every net's wires in the new route.
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 8
 
