@@ -516,7 +516,9 @@ the block's list of pending sign-off items.
        driver
      - 350 ps
      - 390.5 ps (own check)
-   * - Macro clock lead at FF
-     - 45 ps
-     - 43.7 ps (own check)
+
+The macro clock lead at FF is 43.7 ps against the planned 45 ps. It is a
+means: the hold into the macros' inputs at FF passes by 34.8 ps and the
+setup from their outputs at SS by 37.4 ps (own check, run r10's extracted
+database), so it is not an open item.
 

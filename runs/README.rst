@@ -121,6 +121,36 @@ routed database.
      - 0
      - pass
      - 48,337
+   * - r11
+     - 5f8971f (reverted)
+     - global routing on r10's placement (clock entry buffer trial)
+     - 99,295
+     - +8.93 / not reported (SS, estimated)
+     - 0
+     - +5.02 (estimated)
+     - 0
+     - not run
+     - 48,337
+   * - r12
+     - ea06e54 to afd4567
+     - ECO on r10's routed database, routed, sign-off stopped after LVS (26 open nets)
+     - 99,295
+     - -19.6 / pass (SS, extracted)
+     - -24.7
+     - +7.2 (OpenSTA on the ECO's extraction; sign-off: pass at every corner)
+     - 0
+     - not reached (stopped after LVS failed)
+     - 48,337
+   * - r13
+     - 860a358 (release 1.0)
+     - the whole sign-off and the release run on r10's routed database (SIGNOFF OPEN; release SIGNOFF FAIL)
+     - 99,295
+     - -20.9 / pass (SS, extracted)
+     - -429.5
+     - -6.8 (FF, extracted)
+     - 0
+     - pass
+     - 48,337
 
 From r08 on, WNS, TNS and hold are sign-off's, with extracted parasitics at
 every corner, and hold is the worst over SS, TT and FF.
@@ -149,4 +179,8 @@ idle machine, and ``.ci/run`` passed in 728 s.
 
 Records: ``r01_first_placement.rst``, ``r02_clean_placement.rst``,
 ``r04_queued_marks.rst``, ``r05_first_tree.rst``, ``r07_clock_rebuild.rst``,
-``r08_first_route.rst``, ``r09_grid_mesh.rst`` and ``r10_closure.rst``.
+``r08_first_route.rst``, ``r09_grid_mesh.rst``, ``r10_closure.rst``,
+``r11_clock_entry.rst``, ``r12_eco.rst`` and ``r13_release.rst``.
+
+Release 1.0 (860a358) was checked from an empty clone: ``.ci/run`` passed in
+1,035 s while the release run ran beside it.
