@@ -261,8 +261,18 @@ foreach port [get_ports {scan_in* scan_out*}] {
     } else {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
-            -location $location -buffer_name scan_port_buffer_$port_buffers
+        # Only the port's branch goes behind the buffer, which stands beside the last flop: the flop's functional
+        # loads stay on its own net and the long wire to the port hangs on the buffer. With the whole net behind a
+        # buffer at the port (runs r08 to r12), those loads ran to the die edge and back, and two such paths were
+        # the worst setup paths at SS.
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_port_buffer_$port_buffers]
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        set port_net [odb::dbNet_create $block scan_port_net_$port_buffers]
+        $bterm disconnect
+        $bterm connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
     }
     incr port_buffers
 }
