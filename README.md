@@ -80,8 +80,8 @@ of runs r10, r12 and r13:
   on registers that end a scan chain: the stitch stage put each scan-out
   port buffer at the die edge with the register's whole net behind it, so
   its functional loads run to the edge and back. The fix (the buffer takes
-  the port's branch only, beside the register) needs the tree, routing and
-  ECO again.
+  the port's branch only, beside the register) is in the flow after
+  release 1.0 and has not been routed yet.
 - Hold at FF misses by 6.8 ps on 50 endpoints, and 48 pins are over the slew
   limit, most of them on one buffer of a bank's set-index tree.
 - The ECO stages (`make eco`, `make eco_vt`) repaired these on r10's routed
