@@ -13,10 +13,10 @@ routed database is run r10's (every stage up to detailed routing has the
 same inputs). `make signoff` on it ends SIGNOFF OPEN, every failure being a
 pending row, and `signoff run --release` ends SIGNOFF FAIL on the same three
 misses: setup at SS by 20.9 ps on 43 endpoints, hold at FF by 6.8 ps on 50
-endpoints, and 48 pins over the slew limit. The project's own insertion delay check fails at SS (390.5 ps
-against 350 ps). Static IR drop, the clock port skew, DRC and LVS pass, and
-so do the other own checks. Each miss stands in `signoff/pending` with its
-figure and cause.
+endpoints, and 48 pins over the slew limit. The project's own insertion
+delay check fails at SS (390.5 ps against 350 ps). Static IR drop, the clock
+port skew, DRC and LVS pass, and so do the other own checks. Each miss
+stands in `signoff/pending` with its figure and cause.
 
 <img src="runs/r10/routed.png" alt="Routed layout, run r10" width="300">
 
