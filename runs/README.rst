@@ -183,4 +183,7 @@ Records: ``r01_first_placement.rst``, ``r02_clean_placement.rst``,
 ``r11_clock_entry.rst``, ``r12_eco.rst`` and ``r13_release.rst``.
 
 Release 1.0 (860a358) was checked from an empty clone: ``.ci/run`` passed in
-1,035 s while the release run ran beside it.
+1,035 s while the release run ran beside it. The code of the landing commit after it
+(b70f5a6, with the stitch fix, which CI's flow to global placement does not
+reach) passed from an empty clone in 711 s, with r14's detailed route
+beside it.
