@@ -151,6 +151,16 @@ routed database.
      - 0
      - pass
      - 48,337
+   * - r14
+     - b70f5a6
+     - global routing (scan-out buffer fix); detailed routing stopped at 20% of its first pass at the end of the session
+     - 99,295
+     - +20.16 / not reported (SS, estimated)
+     - 0
+     - +3.92 (estimated)
+     - 0
+     - not run
+     - 48,337
 
 From r08 on, WNS, TNS and hold are sign-off's, with extracted parasitics at
 every corner, and hold is the worst over SS, TT and FF.
@@ -180,7 +190,8 @@ idle machine, and ``.ci/run`` passed in 728 s.
 Records: ``r01_first_placement.rst``, ``r02_clean_placement.rst``,
 ``r04_queued_marks.rst``, ``r05_first_tree.rst``, ``r07_clock_rebuild.rst``,
 ``r08_first_route.rst``, ``r09_grid_mesh.rst``, ``r10_closure.rst``,
-``r11_clock_entry.rst``, ``r12_eco.rst`` and ``r13_release.rst``.
+``r11_clock_entry.rst``, ``r12_eco.rst``, ``r13_release.rst`` and
+``r14_scan_out_buffer.rst``.
 
 Release 1.0 (860a358) was checked from an empty clone: ``.ci/run`` passed in
 1,035 s while the release run ran beside it. The code of the landing commit after it
