@@ -116,12 +116,13 @@ detail_route: global_route
 	@$(STAGE) $(BUILD)/detail_route -- $(SETUP) flow/detail_route.tcl flow/decaps.tcl $(BUILD)/global_route/stamp \
 	    -- $(OPENROAD) flow/detail_route.tcl
 
-# Setup, hold and slew repair on the extracted routed database, then a detailed route of every net
+# Setup, hold and slew repair on the extracted routed database, then a detailed route of the changed nets
 # Extraction runs in a session of its own (flow/eco_extract.tcl), since it rewrites the wires that the router reads.
-# Not in the chain to the final database: in run r12 its route left 26 nets open.
+# The route runs again while the router stops on a pin without an access point (flow/eco_route.sh).
 eco: detail_route
-	@CORNERS="ss ff" $(STAGE) $(BUILD)/eco -- $(SETUP) flow/eco_extract.tcl flow/eco.tcl $(SDC_FILES) $(BUILD)/detail_route/stamp \
-	    -- bash -c '$(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/eco.tcl'
+	@CORNERS="ss ff" $(STAGE) $(BUILD)/eco -- $(SETUP) flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh \
+	    $(SDC_FILES) $(BUILD)/detail_route/stamp \
+	    -- bash -c '$(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/eco.tcl && flow/eco_route.sh $(OPENROAD)'
 	@grep -A4 "^eco: before" $(BUILD)/eco/eco.log; grep -A4 "^eco: after" $(BUILD)/eco/eco.log
 
 # Threshold-voltage swaps for what setup misses remain, with no wire changed

@@ -1,7 +1,7 @@
 # Engineering change on the routed database
 # Slew, setup and hold are repaired on the extracted wires (flow/eco_extract.tcl); only new and resized cells move,
 # the decaps and fillers go back where they stood except where a changed cell now sits, and the detailed router
-# routes every net again from the new guides.
+# routes again only the nets of changed cells and of their neighbours (flow/eco_route.tcl).
 source $::env(PROJECT)/flow/setup.tcl
 source $::env(PROJECT)/flow/config.tcl
 open_stage detail_route
@@ -176,37 +176,51 @@ puts "eco: $gap_fillers one-site fillers in the freed sites"
 global_connect
 check_placement -verbose
 
-# Route every net again from its new guide
-# Routing only the changed nets (the others kept their wires and lost their guides) stopped on r10 with DRT-1231
-# on the scan enable pin of an untouched register, whose nets had kept their wires. The whole route, as in the
-# detailed routing stage, needs no such state.
-# In run r12 the guides of the incremental global route were stale on 26 nets whose pins the repair had changed,
-# and those nets were left open, so the guides now come from a whole global route of the repaired database.
+# Take the wires off every net of a changed cell and of its row neighbours
+# A new cell can block the pin access of the cells beside it. Every other net keeps its wires, so its parasitics
+# stay those that the repair read.
 global_route -end_incremental
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+set touched {}
+proc touch_net {net} {
+    global touched
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+    }
+}
+set neighbour_reach 500
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        touch_net [$iterm getNet]
+    }
+}
+set changed_boxes {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    dict lappend changed_boxes [$box yMin] [list [expr {[$box xMin] - $neighbour_reach}] [expr {[$box xMax] + $neighbour_reach}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    if {[is_filler [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {![dict exists $changed_boxes [$box yMin]]} continue
+    foreach span [dict get $changed_boxes [$box yMin]] {
+        if {[lindex $span 0] < [$box xMax] && [lindex $span 1] > [$box xMin]} {
+            foreach iterm [$inst getITerms] {
+                touch_net [$iterm getNet]
+            }
+            incr neighbours
+            break
+        }
+    }
+}
+set listing [open $build/eco/rerouted_nets.txt w]
+dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
-        incr rerouted
     }
+    puts $listing $name
 }
-puts "eco: wires taken off $rerouted nets, all routed again"
-global_route -congestion_iterations 100
-detailed_route -output_drc $build/eco/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-save_stage eco
-
-# Extract again and report
-# The database is saved before this extraction, which rewrites its wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco/$top.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $build/eco/$top.spef
-}
-puts "eco: after"
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_tns -min
+close $listing
+puts "eco: [dict size $touched] nets to route again ($neighbours cells beside changed cells included)"
+save_stage eco_place
