@@ -45,6 +45,56 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_iterations 100
 global_route -start_incremental
 
+# Repeaters on the long scan-out port nets
+# The stitch stage puts each scan-out port buffer beside the chain's last register, which can stand across the die
+# from its port on the south edge (up to 431 um in run r14). The buffer then drives the whole wire, and in run r14
+# scan_out[14] missed setup at SS by 89 ps; repair_timing does not buffer a net that drives a port. A repeater goes
+# every repeater_step um on the straight line from the buffer to the port, and legalization moves it to a free site.
+set repeater_step 50.0
+set repeater_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+set dbu [$block getDbUnitsPerMicron]
+set repeaters 0
+foreach port [$block getBTerms] {
+    if {![string match {scan_out*} [$port getName]]} continue
+    set net [$port getNet]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        }
+    }
+    if {[llength $drivers] != 1 || [$net getITermCount] != 1} {
+        error "eco: [$port getName] should be driven by its port buffer alone"
+    }
+    set driver_box [[lindex $drivers 0] getBBox]
+    set x0 [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
+    set y0 [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
+    set port_box [$port getBBox]
+    set x1 [expr {([$port_box xMin] + [$port_box xMax]) / 2.0}]
+    set y1 [expr {([$port_box yMin] + [$port_box yMax]) / 2.0}]
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+    set count [expr {int(ceil($length / $repeater_step)) - 1}]
+    if {$count < 1} continue
+    # Each repeater takes the port's side of the net, from the driver's end onwards.
+    set upstream $net
+    for {set k 1} {$k <= $count} {incr k} {
+        set fraction [expr {double($k) / ($count + 1)}]
+        set name "[string map {[ _ ] {}} [$port getName]]_repeater$k"
+        set inst [odb::dbInst_create $block $repeater_master $name]
+        $inst setLocation [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {int($y0 + $fraction * ($y1 - $y0))}]
+        $inst setPlacementStatus PLACED
+        set downstream [odb::dbNet_create $block ${name}_net]
+        $port disconnect
+        $port connect $downstream
+        [$inst findITerm A] connect $upstream
+        [$inst findITerm Y] connect $downstream
+        set upstream $downstream
+        incr repeaters
+    }
+    puts "eco: [$port getName], [format %.1f $length] um from its buffer, $count repeaters"
+}
+puts "eco: $repeaters repeaters on scan-out port nets"
+
 # Repair slew, then setup at SS and hold at FF, on the extracted wires
 # The margins cover the change of every net's wires in the new route.
 repair_design -slew_margin 25 -cap_margin 10
