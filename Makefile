@@ -116,13 +116,14 @@ detail_route: global_route
 	@$(STAGE) $(BUILD)/detail_route -- $(SETUP) flow/detail_route.tcl flow/decaps.tcl $(BUILD)/global_route/stamp \
 	    -- $(OPENROAD) flow/detail_route.tcl
 
-# Setup, hold and slew repair on the extracted routed database, then a detailed route of the changed nets
+# Setup, hold and slew repair on the extracted routed database, then a detailed route of every net
 # Extraction runs in a session of its own (flow/eco_extract.tcl), since it rewrites the wires that the router reads.
-# The route runs again while the router stops on a pin without an access point (flow/eco_route.sh).
+# The route (flow/eco_route.tcl) runs in a session of its own too, from a whole global route. Routing only the
+# changed nets stopped in run r15 on pins of untouched nets (DRT-1231), so every net is routed.
 eco: detail_route
-	@CORNERS="ss ff" $(STAGE) $(BUILD)/eco -- $(SETUP) flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh \
+	@CORNERS="ss ff" $(STAGE) $(BUILD)/eco -- $(SETUP) flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl \
 	    $(SDC_FILES) $(BUILD)/detail_route/stamp \
-	    -- bash -c '$(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/eco.tcl && flow/eco_route.sh $(OPENROAD)'
+	    -- bash -c '$(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/eco.tcl && ECO_ROUTE_ALL=1 $(OPENROAD) flow/eco_route.tcl'
 	@grep -A4 "^eco: before" $(BUILD)/eco/eco.log; grep -A4 "^eco: after" $(BUILD)/eco/eco.log
 
 # Threshold-voltage swaps for what setup misses remain, with no wire changed

@@ -1,7 +1,7 @@
 # Engineering change on the routed database
 # Slew, setup and hold are repaired on the extracted wires (flow/eco_extract.tcl); only new and resized cells move,
 # the decaps and fillers go back where they stood except where a changed cell now sits, and the detailed router
-# routes again only the nets of changed cells and of their neighbours (flow/eco_route.tcl).
+# routes every net again from a whole global route (flow/eco_route.tcl).
 source $::env(PROJECT)/flow/setup.tcl
 source $::env(PROJECT)/flow/config.tcl
 open_stage detail_route

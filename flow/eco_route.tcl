@@ -1,8 +1,10 @@
 # Detailed route of the engineering change
-# Routes the nets whose wires flow/eco.tcl took off, and the nets of the pins listed in extra_pins.txt, which
-# flow/eco_route.sh adds when the router stops on a pin without an access point (DRT-1231). Such a pin's net kept
-# its wires, whose via on the pin need not be one of the access points found in this session; with the wires
-# taken off, the pin is accessed afresh. Every other net keeps its wires. With ECO_ROUTE_ALL=1 every net is routed.
+# With ECO_ROUTE_ALL=1, as the ECO stage runs it, every net is routed from a whole global route of the changed
+# database, as in the detailed routing stage. Without it, only the nets whose wires flow/eco.tcl took off are
+# routed, with those of the pins listed in extra_pins.txt, and every other net keeps its wires and loses its guide.
+# That route stopped in run r15 after 62 minutes, in its third pass, with DRT-1231 on the scan input pins of two
+# registers whose nets had not changed: their kept vias were not among the access points that this session found.
+# Each such stop costs a whole route, so the stage routes every net.
 source $::env(PROJECT)/flow/setup.tcl
 source $::env(PROJECT)/flow/config.tcl
 open_stage eco_place
