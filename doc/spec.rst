@@ -566,7 +566,11 @@ about 1,119 flops, and the 70 ``hclk`` flops form one chain, stitched by
 placement after the clock tree. Each ``clk_core`` chain begins and ends on a
 flop of the port registers' tree, since sign-off counts the flops beside
 ``scan_in`` and ``scan_out`` among the port registers. No chain crosses
-domains, so none needs a lockup latch.
+domains, so none needs a lockup latch. Each ``scan_out`` port has a buffer
+beside the chain's last flop, so that the flop's functional loads stay local.
+The last flop can stand across the die from its port on the south edge (up
+to 431 um in run r14), so the routed-database ECO puts a repeater every
+50 um on the line from that buffer to the port (74 repeaters in run r15).
 
 Budgets
 -------

@@ -152,13 +152,23 @@ routed database.
      - pass
      - 48,337
    * - r14
-     - b70f5a6
-     - global routing (scan-out buffer fix); detailed routing stopped at 20% of its first pass at the end of the session
+     - b70f5a6 (routed at 5b24c0b, same stage inputs)
+     - detailed routing (scan-out buffer fix), 0 router violations
      - 99,295
-     - +20.16 / not reported (SS, estimated)
+     - -89.0 / not reported (SS, OpenROAD extraction)
+     - -686.0
+     - -10.0 (OpenROAD extraction)
      - 0
-     - +3.92 (estimated)
-     - 0
+     - not run
+     - 48,337
+   * - r15
+     - 44157de to c71cfe9
+     - ECO on r14's routed database: repair, then a route of the changed nets (stopped, DRT-1231), then a route of every net (running)
+     - 99,295
+     - +15.1 / not reported (SS, extracted wires and estimates for new nets, before the route)
+     - 0 (same)
+     - +8.0 (same)
+     - 0 (r14's)
      - not run
      - 48,337
 
@@ -190,8 +200,8 @@ idle machine, and ``.ci/run`` passed in 728 s.
 Records: ``r01_first_placement.rst``, ``r02_clean_placement.rst``,
 ``r04_queued_marks.rst``, ``r05_first_tree.rst``, ``r07_clock_rebuild.rst``,
 ``r08_first_route.rst``, ``r09_grid_mesh.rst``, ``r10_closure.rst``,
-``r11_clock_entry.rst``, ``r12_eco.rst``, ``r13_release.rst`` and
-``r14_scan_out_buffer.rst``.
+``r11_clock_entry.rst``, ``r12_eco.rst``, ``r13_release.rst``,
+``r14_scan_out_buffer.rst`` and ``r15_eco.rst``.
 
 Release 1.0 (860a358) was checked from an empty clone: ``.ci/run`` passed in
 1,035 s while the release run ran beside it. The code of the landing commit after it

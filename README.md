@@ -75,27 +75,35 @@ the insertion check's macro slack part in r13.
 The design is flat, so flat timing across a hierarchy does not apply.
 
 Open, each with its figure and cause in `signoff/pending`, and the records
-of runs r10, r12 and r13:
-- Setup at SS misses by 20.9 ps on 43 endpoints. The two worst paths start
-  on registers that end a scan chain: the stitch stage put each scan-out
-  port buffer at the die edge with the register's whole net behind it, so
-  its functional loads run to the edge and back. The fix (the buffer takes
-  the port's branch only, beside the register) is in the flow after
-  release 1.0 and has not been routed yet.
+of runs r10, r12 to r15:
+- Setup at SS misses by 20.9 ps on 43 endpoints in release 1.0. The two
+  worst paths start on registers that end a scan chain: the stitch stage
+  put each scan-out port buffer at the die edge with the register's whole
+  net behind it. Run r14 routed the fix (the buffer takes the port's branch
+  only, beside the register), which moved the worst path onto the scan-out
+  ports themselves: a chain's last register stands up to 431 um from its
+  port, and scan_out[14] read -89.0 ps at SS on OpenROAD's extraction. The
+  ECO stage now puts a repeater every 50 um on those nets.
 - Hold at FF misses by 6.8 ps on 50 endpoints, and 48 pins are over the slew
   limit, most of them on one buffer of a bank's set-index tree.
-- The ECO stages (`make eco`, `make eco_vt`) repaired these on r10's routed
-  database in run r12: hold passed at every corner, setup came to -19.6 ps
-  on 4 endpoints and slew to 7 pins. Sign-off's LVS then found 26 nets open,
-  whose route had followed stale guides of the incremental global route, so
-  the ECO is out of the chain and the final database is r10's. The ECO now
-  takes its guides from a whole global route, which has not been run yet.
+- The ECO stages (`make eco`, `make eco_vt`) are not yet in the chain to the
+  final database. In r12 their route left 26 nets open, which had followed
+  stale guides of an incremental global route. In r15, on r14's database,
+  the repair reached setup +15.1 ps and hold +8.0 ps on the extracted wires
+  (with the margins of 15 and 8 ps); routing only the changed nets stopped
+  after 63 minutes on pins of untouched nets (DRT-1231), so the stage routes
+  every net from a whole global route, which r15 is running.
 - Insertion delay is 390.5 ps at SS against 350 ps with the BUFx2 clock
   driver of the limits. Three attempts did not close it: the root at the
   tree's centre (r09, 393.8 ps), the root beside the port with double-width
   clock nets (r10, 390.5 ps), and an entry buffer at the port with the root
   at the centre (r11, a placed estimate of 352.4 ps against r10's 366.1 ps,
   not routed). Most registers are gated and sit behind eight buffer stages.
+  On r10's latest register at SS, 80 ps is the wire from the root beside
+  the port to the tree's first level (125 um, six loads) and 46 ps the wire
+  from the tree's last level to a cluster buffer. A probe on r10's database
+  that split the root net with two buffers moved the placed estimate from
+  366.1 to 339.9 ps (runs/r15_eco.rst); it is not in the flow.
 - Two mutants survive, 11 and 93. Neither changes anything that a legal
   input can show, as the specification argues under "Mutants that survive".
 
@@ -110,7 +118,7 @@ specification now states it so.
 | `make ci` | the test command: the bench, coverage and mutants through `signoff run --only`, the flow to global placement with its own checks and the bad inputs that must fail them, and the early sign-off on the placed database |
 | `make place` | synthesis, floorplan, power grid, taps, scan replacement, global and detailed placement |
 | `make route` | clock tree, scan stitching after the tree, repair at SS and FF, global and detailed routing |
-| `make eco` | slew, setup and hold repair on the extracted routed database (extracted in a session of its own), then a detailed route of every net; not in the chain to the final database, since its route left 26 nets open in r12 |
+| `make eco` | repeaters on the long scan-out port nets, slew, setup and hold repair on the extracted routed database (extracted in a session of its own), then a detailed route of every net from a whole global route, in a session of its own; not yet in the chain to the final database |
 | `make eco_vt` | threshold-voltage swaps, with the same outline and pins, for the setup misses left after `make eco`; no wire changes |
 | `make ir-estimate IR_POWER=...` | static IR drop of the power grid on the placed database, loaded with the instance power of an earlier sign-off run, to judge a grid before routing |
 | `make gds` | the final database with fillers, its DEF and netlists, and the GDS |
