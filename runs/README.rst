@@ -163,11 +163,11 @@ routed database.
      - 48,337
    * - r15
      - 44157de to c71cfe9
-     - ECO on r14's routed database: repair, then a route of the changed nets (stopped, DRT-1231), then a route of every net (running)
+     - ECO on r14's routed database: repair, a route of the changed nets (stopped, DRT-1231), then a route of every net, 0 router violations
      - 99,295
-     - +15.1 / not reported (SS, extracted wires and estimates for new nets, before the route)
-     - 0 (same)
-     - +8.0 (same)
+     - -20.9 / not reported (SS, OpenROAD extraction after the route; +15.1 before it)
+     - -80.3
+     - -1.1 (OpenROAD extraction)
      - 0 (r14's)
      - not run
      - 48,337

@@ -115,4 +115,39 @@ change the tree and need a route from the clock tree stage on.
 Routing every net
 -----------------
 
-(running)
+The stage again, with c71cfe9: the same repair (the same figures, 8 threads),
+then a whole global route and a route of every net in a session of its own:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 33131.
+    [INFO DRT-0267] cpu time = 03:58:15, elapsed time = 00:31:11, memory = 43946.49 (MB), peak = 44850.81 (MB)
+    [INFO DRT-0199]   Number of violations = 5089.
+    [INFO DRT-0199]   Number of violations = 3527.
+    [INFO DRT-0199]   Number of violations = 76.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 15:10:58, elapsed time = 02:01:58, memory = 42111.51 (MB), peak = 47614.57 (MB)
+
+0 router violations after 2 h 02 min, peak 47.6 GB. On the route's own
+extraction (OpenSTA in OpenROAD, SS and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before the route (repair, extracted wires and estimates)
+     - after the route
+   * - Setup WNS at SS
+     - +15.1 ps
+     - -20.9 ps (TNS -80.3 ps)
+   * - Hold WNS
+     - +8.0 ps
+     - -1.1 ps (TNS -1.1 ps, one endpoint)
+
+Routing every net again moves every wire, so the 15 ps margin did not
+cover it (r12 lost 52 ps the same way). The threshold-voltage stage
+(``make eco_vt``) and sign-off have not run on this database in this
+session; the ECO stages stay out of the chain until sign-off's LVS passes
+on it.

@@ -92,7 +92,10 @@ of runs r10, r12 to r15:
   the repair reached setup +15.1 ps and hold +8.0 ps on the extracted wires
   (with the margins of 15 and 8 ps); routing only the changed nets stopped
   after 63 minutes on pins of untouched nets (DRT-1231), so the stage routes
-  every net from a whole global route, which r15 is running.
+  every net from a whole global route. That route ended with 0 router
+  violations in 2 h 02 min, and on OpenROAD's extraction setup at SS came to
+  -20.9 ps (TNS -80.3 ps) and hold to -1.1 ps on one endpoint. The
+  threshold-voltage stage and sign-off have not run on it yet.
 - Insertion delay is 390.5 ps at SS against 350 ps with the BUFx2 clock
   driver of the limits. Three attempts did not close it: the root at the
   tree's centre (r09, 393.8 ps), the root beside the port with double-width
