@@ -208,3 +208,6 @@ Release 1.0 (860a358) was checked from an empty clone: ``.ci/run`` passed in
 (b70f5a6, with the stitch fix, which CI's flow to global placement does not
 reach) passed from an empty clone in 711 s, with r14's detailed route
 beside it.
+
+The landing commit after r15 (34c1be1) was checked from an empty clone on an
+idle machine: ``.ci/run`` passed in 997 s.
