@@ -132,12 +132,13 @@ eco_vt: eco
 	    -- $(OPENROAD) flow/eco_vt.tcl
 	@grep -A4 "^eco_vt: before" $(BUILD)/eco_vt/eco_vt.log; grep -B1 -A4 "^eco_vt: after" $(BUILD)/eco_vt/eco_vt.log
 
-route: detail_route
+# The ECO stages finish the route
+route: eco_vt
 
 # Fill, final views and GDS
 # The macros have no layout, so their cells stay empty in the GDS.
 final: route
-	@$(STAGE) $(BUILD)/final -- $(SETUP) flow/final.tcl $(BUILD)/detail_route/stamp \
+	@$(STAGE) $(BUILD)/final -- $(SETUP) flow/final.tcl $(BUILD)/eco_vt/stamp \
 	    -- $(OPENROAD) flow/final.tcl
 
 gds: final
