@@ -126,10 +126,12 @@ eco: detail_route
 	    -- bash -c '$(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/eco.tcl && ECO_ROUTE_ALL=1 $(OPENROAD) flow/eco_route.tcl'
 	@grep -A4 "^eco: before" $(BUILD)/eco/eco.log; grep -A4 "^eco: after" $(BUILD)/eco/eco.log
 
-# Threshold-voltage swaps for what setup misses remain, with no wire changed
+# Threshold-voltage swaps for what setup and hold misses remain, with no wire changed
+# The choice (flow/eco_vt_pick.tcl) and the swaps (flow/eco_vt.tcl) run in sessions of their own: the resizer's
+# global router drops the wires of the nets it touches.
 eco_vt: eco
-	@CORNERS="ss ff" $(STAGE) $(BUILD)/eco_vt -- $(SETUP) flow/eco_vt.tcl $(SDC_FILES) $(BUILD)/eco/stamp \
-	    -- $(OPENROAD) flow/eco_vt.tcl
+	@CORNERS="ss ff" $(STAGE) $(BUILD)/eco_vt -- $(SETUP) flow/eco_vt_pick.tcl flow/eco_vt.tcl $(SDC_FILES) $(BUILD)/eco/stamp \
+	    -- bash -c '$(OPENROAD) flow/eco_vt_pick.tcl && $(OPENROAD) flow/eco_vt.tcl'
 	@grep -A4 "^eco_vt: before" $(BUILD)/eco_vt/eco_vt.log; grep -B1 -A4 "^eco_vt: after" $(BUILD)/eco_vt/eco_vt.log
 
 # The ECO stages finish the route
