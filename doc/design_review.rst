@@ -284,7 +284,7 @@ below names the run that showed it and the run that covers its fix.
        a count of the channel's horizontal tracks against the bits that cross
        it, and the M5, M7, M8 and M9 straps are sized for the measured current
        (see the specification, Power grid).
-     - Sign-off's ir check on run r10
+     - Sign-off's ir check on runs r10 and r17
    * - R14
      - The latest clk_core port register (invalidation input VPN, bit 5) sat
        behind a copied clock gate, so it arrived 68.8 ps (SS), 68.2 ps (TT)
@@ -293,7 +293,7 @@ below names the run that showed it and the run that covers its fix.
      - Serious
      - The port registers and the gate copies that serve only them take one
        tree of their own, fed from the clock root.
-     - Sign-off's port skew item at every corner, run r10
+     - Sign-off's port skew item at every corner, runs r10 and r17
    * - R15
      - Runs r08 and r09 drove clk_core with a BUFx12f, against the BUFx2 of
        the limits. With the BUFx2, r09's tree reaches 393.8 ps at SS against
@@ -301,7 +301,8 @@ below names the run that showed it and the run that covers its fix.
      - Serious
      - The tree's root buffer stands at the port, so the BUFx2 sees one
        short net and one input.
-     - The insertion delay check at SS and FF on run r10
+     - The insertion delay check at SS and FF on runs r10 and r17; it still
+       fails at SS (380.4 ps in r17)
    * - R16
      - Sign-off adds each macro's specification figure to its own Liberty
        power, so the virus window carries 78.6 mW of macros where the
@@ -310,4 +311,4 @@ below names the run that showed it and the run that covers its fix.
      - The limit is kept, since it errs on the side of load. Run records
        state the macro share as both parts and never call 78.6 mW the
        specification's figure.
-     - The power report's macro share, run r10
+     - The power report's macro share, runs r10 and r17

@@ -11,9 +11,10 @@ in the chip.
 
 The outline was fixed at RTL freeze, with a die of 183.168 x 274.752 um
 around a core of 178.848 x 270.270 um. Pin positions, clock figures and the
-views described below come from the routed database of run r10. The block is not
-signed off yet, and the misses that concern integration are listed at the
-end.
+views described below come from the routed database of run r17, on which the
+sign-off command ends SIGNOFF PASS. The block is not signed off yet, since
+its insertion delay misses the specification's limit; that miss is listed at
+the end.
 
 Pins
 ----
@@ -54,7 +55,7 @@ document, and every bus runs from bit 0. The first west pin is
 their buses run straight across without crossing. The abstract LEF gives
 every pin's exact shape.
 
-.. list-table:: West edge, run r10
+.. list-table:: West edge, run r17
    :header-rows: 1
    :widths: 26 44 10 20
 
@@ -92,7 +93,7 @@ every pin's exact shape.
      - 149
      - 70.608 to 5.008
 
-.. list-table:: East, north and south edges, run r10
+.. list-table:: East, north and south edges, run r17
    :header-rows: 1
    :widths: 10 46 10 34
 
@@ -151,7 +152,7 @@ Clocks
    * - Clock
      - Functional
      - Scan shift
-     - Pin load in the timing models (SS, TT, FF), run r10
+     - Pin load in the timing models (SS, TT, FF), run r17
    * - ``clk_core``
      - 1.111 ns (900 MHz)
      - 10 ns
@@ -168,13 +169,13 @@ only the root buffer of its tree, which stands beside the pin.
 
 ``clk_core`` comes from the root that also clocks the DMA engines and the
 host interface block. The port budgets below count from the mean clock
-arrival at the block's port registers, which is 301.9 ps at SS, 251.3 ps at
-TT and 226.5 ps at FF in run r10 with a ``BUFx2_ASAP7_75t_R`` driving the
+arrival at the block's port registers, which is 298.4 ps at SS, 248.5 ps at
+TT and 224.0 ps at FF in run r17 with a ``BUFx2_ASAP7_75t_R`` driving the
 pin. You therefore balance the neighbours' trees to that arrival. The port
-registers sit on a tree of their own and stay within 46.1 ps of their mean
+registers sit on a tree of their own and stay within 41.1 ps of their mean
 at every corner.
 
-.. list-table:: ``clk_core`` arrival at the block's registers, run r10
+.. list-table:: ``clk_core`` arrival at the block's registers, run r17
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -184,16 +185,17 @@ at every corner.
      - FF
    * - Own check, extracted, with OCV derates, ``BUFx2_ASAP7_75t_R``
        driving the pin
-     - 263.1 to 390.5 ps
+     - 261.1 to 380.4 ps
      - not measured
-     - 191.5 to 300.4 ps
-   * - Clock tree path in the Liberty models, without derates or driver
-     - 138.7 to 357.7 ps
-     - 108.7 to 304.3 ps
-     - 93.1 to 279.4 ps
+     - 189.0 to 291.2 ps
+   * - Clock tree path in the Liberty models (rising edge), without derates
+       or driver
+     - 139.6 to 348.1 ps
+     - 109.5 to 295.5 ps
+     - 93.9 to 270.7 ps
 
-The specification limits the latest arrival to 350 ps at SS, and run r10
-misses that by 40.5 ps, so the tree is still to be shortened.
+The specification limits the latest arrival to 350 ps at SS, and run r17
+misses that by 30.4 ps, so the tree is still to be shortened.
 
 Resets
 ------
@@ -376,7 +378,7 @@ test ``test_mode`` is 1, and both reset pins then act on the logic directly,
 without their synchronizers. During shift ``scan_en`` is 1, both clocks run
 at 10 ns and both resets are held high.
 
-.. list-table:: Scan chains, run r10
+.. list-table:: Scan chains, run r17
    :header-rows: 1
    :widths: 30 20 50
 
@@ -451,8 +453,8 @@ Each SDC is the mode's constraints read over the extracted wires and
 written out whole by ``write_sdc``, so it needs no helper script. The port
 budgets are plain ``set_input_delay`` and ``set_output_delay`` commands with
 a ``-reference_pin`` on the register whose clock arrival is nearest the mean
-(in run r10, ``miss_table.compare[2].entry_group[9]$_DFF_P_/CLK`` for
-``clk_core`` and ``registers.request_data[8]$_DFFE_PP_/CLK`` for ``hclk``).
+(in run r17, ``response[1].tracker.descriptor_index[146]$_DFF_P_/CLK`` for
+``clk_core`` and ``ahb_hrdata[17]$_DFFE_PP_/CLK`` for ``hclk``).
 Those pins exist only in the netlist, so you read the SDC with the netlist.
 
 Each Liberty model is written in a session that holds only its own corner,
@@ -468,8 +470,9 @@ signed off at block level.
 
 For a flat timing run at chip level, you read ``redgum_iotlb.v`` with the
 corner's SPEF and the mode's SDC. Read back this way by ``make views``, the
-views of run r10 give a functional setup WNS of -20.9 ps at SS and a hold
-WNS of -6.8 ps at FF, the figures that sign-off gave for that run.
+views of run r17 give a functional setup WNS of +6.5 ps at SS and a hold
+WNS of +2.1 ps at FF, the figures that sign-off gave for that run (+6.5 and
++2.05 ps).
 
 Estimates
 ---------
@@ -485,16 +488,16 @@ rests on them is an estimate:
 * all power figures. The macros count at the specification's 4.0 mW for each
   ``fakeram_256x128`` and 1.5 mW for each ``fakeregfile_128x64``, accessed
   every cycle, 38.0 mW in all. Sign-off adds these to each macro's own
-  Liberty power, so the power-virus window of run r10 carries 78.6 mW of
-  macros within its 140.56 mW at TT,
+  Liberty power, so the power-virus window of run r17 carries 78.6 mW of
+  macros within its 140.22 mW at TT,
 * the IR drop, which follows from that power,
 * chip-level DRC and LVS over the macros, which see only their abstracts.
 
 Open items
 ----------
 
-These misses of run r10 concern integration. Each stands with its figure in
-the block's list of pending sign-off items.
+This miss of run r17 concerns integration. It stands with its figure in the
+block's list of pending items; every check of the sign-off command passes.
 
 .. list-table::
    :header-rows: 1
@@ -502,23 +505,13 @@ the block's list of pending sign-off items.
 
    * - Item
      - Limit
-     - Run r10
-   * - Setup WNS, functional, SS
-     - 0 ps
-     - -20.9 ps on 43 endpoints
-   * - Hold WNS, FF
-     - 0 ps
-     - -6.8 ps on 50 endpoints
-   * - Signal slew
-     - 320 ps
-     - 347.6 ps, 48 pins over at SS
+     - Run r17
    * - ``clk_core`` insertion delay at SS with the ``BUFx2_ASAP7_75t_R``
        driver
      - 350 ps
-     - 390.5 ps (own check)
+     - 380.4 ps (own check; 291.2 ps at FF)
 
-The macro clock lead at FF is 43.7 ps against the planned 45 ps. It is a
-means: the hold into the macros' inputs at FF passes by 34.8 ps and the
-setup from their outputs at SS by 37.4 ps (own check, run r10's extracted
+The macro clock lead at FF is 43.4 ps against the planned 45 ps. It is a
+means: the hold into the macros' inputs at FF passes by 38.0 ps and the
+setup from their outputs at SS by 78.6 ps (own check, run r17's extracted
 database), so it is not an open item.
-

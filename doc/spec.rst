@@ -539,9 +539,10 @@ mean. The twelve macros are clocked from a branch of their own, ahead of the
 bank registers. The lead is a means, not a requirement: it serves the
 macros' input hold at FF, and it costs the setup of the paths from the
 macros' outputs (the tag compare and way select of S5) at SS. The plan was at
-least 45 ps at the fast corner (about 80 ps at the slow one); run r10 reached
-43.7 ps at FF and 68.8 ps at SS, with the macros' input hold at FF passing by
-34.8 ps and the setup from their outputs at SS by 37.4 ps. The insertion
+least 45 ps at the fast corner (about 80 ps at the slow one); run r17 reached
+43.4 ps at FF and 71.5 ps at SS, with the macros' input hold at FF passing by
+38.0 ps and the setup from their outputs at SS by 78.6 ps (run r10: 43.7 and
+68.8 ps, 34.8 and 37.4 ps). The insertion
 check therefore reports the lead and fails on those two slacks. ``hclk`` has a small tree in the north band. Clock gates
 are ICGx1 cells behind ``iotlb_clock_gate``, with ``scan_en`` on their test
 enable. The tree builder copies each gate for every compact group of up to 12
@@ -603,7 +604,7 @@ macros have a typical view only, so they carry a further 10% derate.
    * - Macro input hold at FF
      - about 77 ps
      - 50 ps x 1.1, plus 8 ps hold uncertainty, plus OCV. The macro lead at
-       FF (planned at 45 ps, 43.7 ps in r10) covers most of it, and hold
+       FF (planned at 45 ps, 43.4 ps in r17) covers most of it, and hold
        cells in the bank channels give the rest.
    * - West ports, in and out
      - 444 ps outside, 602 ps inside
@@ -740,6 +741,17 @@ Sizes
 The SLVT share is at most 25% of cells and is measured by the project's own
 script. The planned size is about 100,000 cells plus the 12 macros (see
 Outline).
+
+Flops are mapped and kept RVT. The routed-database ECO may change a cell's
+threshold voltage only to another flavour of the same cell, with the same
+outline and pins, so that no wire moves: a faster flavour on a path that
+misses setup at SS, and, for an endpoint under 2 ps of hold slack at FF, the
+capturing register's flavour with the smallest hold time or a slower flavour
+of the clock gate in front of the launching register. Such a swap is kept
+only if the endpoint gains, the worst hold slack does not fall below its
+level or below zero, and the worst setup slack stays at or above its level
+after the setup swaps (or zero, if that is lower). In run r17 that made
+one scan flop LVT and one clock gate copy LVT.
 
 Sign-off names
 --------------

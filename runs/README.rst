@@ -171,6 +171,26 @@ routed database.
      - 0 (r14's)
      - not run
      - 48,337
+   * - r16
+     - 6b86b31
+     - sign-off on r15's ECO database after threshold-voltage swaps: SIGNOFF FAIL, 22 nets open
+     - 99,295
+     - +7.2 / +785.4
+     - 0
+     - -1.1 (FF, one endpoint)
+     - 0
+     - pass
+     - 48,337
+   * - r17
+     - 3529834, d6303e2
+     - swaps applied with every wire kept, hold swaps at FF; SIGNOFF PASS (make signoff and --release)
+     - 99,295
+     - +6.5 / +785.4
+     - 0
+     - +2.05 (FF)
+     - 0
+     - pass
+     - 48,337
 
 From r08 on, WNS, TNS and hold are sign-off's, with extracted parasitics at
 every corner, and hold is the worst over SS, TT and FF.
@@ -201,7 +221,8 @@ Records: ``r01_first_placement.rst``, ``r02_clean_placement.rst``,
 ``r04_queued_marks.rst``, ``r05_first_tree.rst``, ``r07_clock_rebuild.rst``,
 ``r08_first_route.rst``, ``r09_grid_mesh.rst``, ``r10_closure.rst``,
 ``r11_clock_entry.rst``, ``r12_eco.rst``, ``r13_release.rst``,
-``r14_scan_out_buffer.rst`` and ``r15_eco.rst``.
+``r14_scan_out_buffer.rst``, ``r15_eco.rst``, ``r16_eco_signoff.rst`` and
+``r17_signoff_pass.rst``.
 
 Release 1.0 (860a358) was checked from an empty clone: ``.ci/run`` passed in
 1,035 s while the release run ran beside it. The code of the landing commit after it

@@ -8,55 +8,58 @@ tracks every translation that a DMA engine still holds, and completes the
 host's invalidations in arrival order once nothing they cover is in use. It is
 implemented flat in ASAP7 at 900 MHz, with 12 SRAM macros.
 
-The design is not signed off. Release 1.0 is commit 860a358 (run r13). Its
-routed database is run r10's (every stage up to detailed routing has the
-same inputs). `make signoff` on it ends SIGNOFF OPEN, every failure being a
-pending row, and `signoff run --release` ends SIGNOFF FAIL on the same three
-misses: setup at SS by 20.9 ps on 43 endpoints, hold at FF by 6.8 ps on 50
-endpoints, and 48 pins over the slew limit. The project's own insertion
-delay check fails at SS (390.5 ps against 350 ps). Static IR drop, the clock
-port skew, DRC and LVS pass, and so do the other own checks. Each miss
-stands in `signoff/pending` with its figure and cause.
+At commit d6303e2 (run r17) the sign-off command ends SIGNOFF PASS on one
+routed database, both in `make signoff` and in `signoff run --release`, with
+every figure recorded in `runs/signoff.csv`. The block is still not signed
+off, because one of the project's own checks fails on it: the `clk_core`
+insertion delay is 380.4 ps at SS against the specification's 350 ps, with
+the BUFx2 clock driver of the limits. That miss stands in `signoff/pending`
+with its figure and cause, so `make signoff` ends with an error after the
+sign-off's PASS. The other own checks pass on the same database.
 
-<img src="runs/r10/routed.png" alt="Routed layout, run r10" width="300">
+<img src="runs/r17/routed.png" alt="Routed layout, run r17" width="300">
 
-The picture is the routed block of run r10. The west band holds the four
+The picture is the routed block of run r17. The west band holds the four
 port slices with their descriptor macros, the two rows of bank macros face
 their bank channels, and the central channel runs west to east between the
 rows.
 
 ## Targets and measured results
 
-Figures are sign-off's, from `make signoff` at commit 860a358 (run r13) on
-the routed database of run r10, with extracted parasitics, unless the row
-names the project's own check. Run r10 (commit 492e5c9) gave the same
-figures.
+Figures are sign-off's, from `make signoff SIGNOFF_FLAGS=--record` at commit
+d6303e2 (run r17) with extracted parasitics, unless the row names the
+project's own check. Its routed database comes from the detailed route of
+run r14 (b70f5a6), the ECO route of run r15 (c71cfe9) and the
+threshold-voltage swaps of r17 (3529834); every stage's inputs have the same
+content at d6303e2.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| translation hit latency | 8 cycles at most | 7 cycles | r13, 860a358 (bench) |
-| throughput, four ports on distinct banks | 4,000 per 1,000 cycles | 4,000 | r13, 860a358 (bench) |
-| sustained throughput, uniform traffic, 2% misses, 100-cycle fills | 2,500 per 1,000 cycles at least | 2,920 | r13, 860a358 (bench) |
-| PASID-wide sweep, invalidation to completion | 264 cycles at most | 263 | r13, 860a358 (bench) |
-| mutants caught, all / control | 85% / 70% | 96.7% / 95% (29 of 30, 19 of 20), from design.json's own runs | r13, 860a358 |
-| RTL line and branch coverage over all runs | 90% each | 100% / 100% (one written exclusion) | r13, 860a358 |
-| size | about 100,000 cells (planned 50,000, corrected, see the specification) | 99,295 cells at synthesis; 117,756 routed, plus 173,399 decaps and fillers | r13, 860a358 |
-| die area, outline at RTL freeze | 50,326 um2 at most | die 183.168 x 274.752 um (50,326 um2), core 48,337 um2 | r13, 860a358 |
-| SLVT share | 25% of cells at most | 11.4% routed (own check) | r13, 860a358 |
-| setup WNS, func, SS | 0 or better | -20.9 ps (43 endpoints, TNS -429.5 ps); TT +141.6 ps, FF +164.3 ps | r13, 860a358 |
-| setup WNS, shift | 0 or better | +786.3 ps at SS | r13, 860a358 |
-| hold WNS, both modes | 0 or better | -6.8 ps at FF (50 endpoints, TNS -99 ps); SS +16.1 ps, TT +3.9 ps | r13, 860a358 |
-| signal slew | 320 ps at most | 48 pins over at SS, worst 347.6 ps | r13, 860a358 |
-| global route overflow | 0 | 0 | r10, 492e5c9 (global routing stage, unchanged since) |
-| router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | r13, 860a358 |
-| clk_core insertion delay, SS / FF, BUFx2 driver | 350 ps at most | 390.5 / 300.4 ps (own check) | r13, 860a358 |
-| hold into the macros' inputs at FF, setup from their outputs at SS (what the macro clock lead serves) | 0 or better | +34.8 ps / +37.4 ps (own check); the lead itself is 43.7 ps at FF (planned 45 ps) and 68.8 ps at SS | r13, 860a358 |
-| clk_core port skew, SS / TT / FF | 55.6 ps at most | 46.1 / 39.3 / 36.0 ps | r13, 860a358 |
-| clock pin slew, TT | 60 ps at most | 58.7 ps | r13, 860a358 |
-| static IR drop at the power-virus load, VDD / VSS | 2.4% at most | 1.16% / 1.21% | r13, 860a358 |
-| static IR drop at 1.25 times power-virus load | 3% at most | 1.45% / 1.51% (own check) | r13, 860a358 |
-| power at TT, virus window / whole virus run / sustained workload | reported | 140.56 / 118.89 / 111.96 mW, of which macros 78.6 / 78.4 / 78.4 mW (the specification's 38.0 mW plus their own Liberty power) | r13, 860a358 |
-| scan chains | 16 in clk_core, 1 in hclk | 16 of 1,117 to 1,120 flops and 1 of 70; shift simulation passes on the final netlist (own check) | r13, 860a358 |
+| translation hit latency | 8 cycles at most | 7 cycles | r17, d6303e2 (bench) |
+| throughput, four ports on distinct banks | 4,000 per 1,000 cycles | 4,000 | r17, d6303e2 (bench) |
+| sustained throughput, uniform traffic, 2% misses, 100-cycle fills | 2,500 per 1,000 cycles at least | 2,920 | r17, d6303e2 (bench) |
+| PASID-wide sweep, invalidation to completion | 264 cycles at most | 263 | r17, d6303e2 (bench) |
+| mutants caught, all / control | 85% / 70% | 96.7% / 95% (29 of 30, 19 of 20), from design.json's own runs | r17, d6303e2 |
+| RTL line and branch coverage over all runs | 90% each | 100% / 100% (one written exclusion) | r17, d6303e2 |
+| size | about 100,000 cells (planned 50,000, corrected, see the specification) | 99,295 cells at synthesis; 118,157 routed, plus 176,615 decaps and fillers | r17, d6303e2 |
+| die area, outline at RTL freeze | 50,326 um2 at most | die 183.168 x 274.752 um (50,326 um2), core 48,337 um2 | r17, d6303e2 |
+| SLVT share | 25% of cells at most | 10.3% routed (own check) | r17, d6303e2 |
+| setup WNS, func, SS / TT / FF | 0 or better | +6.5 / +135.0 / +157.0 ps, TNS 0 | r17, d6303e2 |
+| setup WNS, shift, SS / TT / FF | 0 or better | +785.4 / +891.6 / +950.6 ps | r17, d6303e2 |
+| hold WNS, both modes, SS / TT / FF | 0 or better | +27.3 / +13.5 / +2.05 ps, TNS 0 | r17, d6303e2 |
+| signal slew | 320 ps at most | 0 pins over; worst 295 ps at SS, 252 ps at TT, 259 ps at FF | r17, d6303e2 |
+| global route overflow | 0 | 0 (the ECO's whole global route) | r17, d6303e2 (repeated on r15's ECO placement) |
+| router violations, open nets, DRC, LVS | 0, 0, pass, pass | 0, 0 of 112,102, pass, pass | r17, d6303e2 |
+| detailed route time and peak memory, 8 threads | the machine's 48 GB | 1 h 44 min and 48.07 GB (r14); the ECO's route of every net 2 h 02 min and 47.6 GB (r15) | r14 b70f5a6, r15 c71cfe9 |
+| clk_core insertion delay, SS / FF, BUFx2 driver | 350 ps at most | 380.4 / 291.2 ps (own check, fails at SS) | r17, d6303e2 |
+| hold into the macros' inputs at FF, setup from their outputs at SS (what the macro clock lead serves) | 0 or better | +38.0 ps / +78.6 ps (own check); the lead itself is 43.4 ps at FF (planned 45 ps) and 71.5 ps at SS | r17, d6303e2 |
+| clk_core port skew, SS / TT / FF | 55.6 ps at most | 41.1 / 35.0 / 32.1 ps | r17, d6303e2 |
+| clock pin slew, TT | 60 ps at most | 53.6 ps | r17, d6303e2 |
+| static IR drop at the power-virus load, VDD / VSS | 2.4% at most | 1.16% / 1.21% | r17, d6303e2 |
+| static IR drop at 1.25 times power-virus load | 3% at most | 1.45% / 1.51% (own check) | r17, d6303e2 |
+| power grid | (design) | M5 0.12 um straps in pairs at 2.7 um pitch, M6 0.288 um at 5.4 um, M7 0.544 um at 5.4 um, M8 and M9 2.0 um at 6.25 um under the bumps | r10, 492e5c9 (unchanged since) |
+| power at TT, virus window / whole virus run / sustained workload | reported | 140.22 / 118.69 / 111.84 mW, of which macros 78.6 / 78.4 / 78.4 mW (the specification's 38.0 mW plus their own Liberty power) | r17, d6303e2 |
+| scan chains | 16 in clk_core, 1 in hclk | 16 of 1,117 to 1,120 flops and 1 of 70; shift simulation passes on the final netlist (own check) | r17, d6303e2 |
 
 ## What is closed and what is open
 
@@ -66,53 +69,37 @@ The testbench's twelve runs pass on the RTL, the synthesized netlist and the
 final netlist with the four bench goals met. Mutants are above their bars
 and line and branch coverage is full, both from design.json's own runs and
 both in CI. The flow runs from synthesis through scan stitching, clock tree,
-repair and routing to the final database, GDS and the hand-off views, which
-`make views` reads back. Sign-off's equivalence, rtl, crossings, structure,
-placement, grid, routing, power, IR drop, port skew, clock slew, DRC and LVS
-checks pass on r13. The project's own scan shift, four-state reset,
-insertion delay, SLVT and IR checks were each shown failing on a bad input,
-the insertion check's macro slack part in r13.
-The design is flat, so flat timing across a hierarchy does not apply.
+repair and routing, the ECO on the routed database (repair on the extracted
+wires, a whole route, then threshold-voltage swaps for setup and hold that
+keep every wire) to the final database, GDS and the hand-off views, which
+`make views` reads back. Every sign-off check passes on r17, at release
+bars too. The project's own scan shift, four-state reset, SLVT, IR and ECO
+wire checks pass and were each shown failing on a bad input, as was the
+insertion check. The design is flat, so flat timing across a hierarchy does
+not apply.
 
-Open, each with its figure and cause in `signoff/pending`, and the records
-of runs r10, r12 to r15:
-- Setup at SS misses by 20.9 ps on 43 endpoints in release 1.0. The two
-  worst paths start on registers that end a scan chain: the stitch stage
-  put each scan-out port buffer at the die edge with the register's whole
-  net behind it. Run r14 routed the fix (the buffer takes the port's branch
-  only, beside the register), which moved the worst path onto the scan-out
-  ports themselves: a chain's last register stands up to 431 um from its
-  port, and scan_out[14] read -89.0 ps at SS on OpenROAD's extraction. The
-  ECO stage now puts a repeater every 50 um on those nets.
-- Hold at FF misses by 6.8 ps on 50 endpoints, and 48 pins are over the slew
-  limit, most of them on one buffer of a bank's set-index tree.
-- The ECO stages (`make eco`, `make eco_vt`) are not yet in the chain to the
-  final database. In r12 their route left 26 nets open, which had followed
-  stale guides of an incremental global route. In r15, on r14's database,
-  the repair reached setup +15.1 ps and hold +8.0 ps on the extracted wires
-  (with the margins of 15 and 8 ps); routing only the changed nets stopped
-  after 63 minutes on pins of untouched nets (DRT-1231), so the stage routes
-  every net from a whole global route. That route ended with 0 router
-  violations in 2 h 02 min, and on OpenROAD's extraction setup at SS came to
-  -20.9 ps (TNS -80.3 ps) and hold to -1.1 ps on one endpoint. The
-  threshold-voltage stage and sign-off have not run on it yet.
-- Insertion delay is 390.5 ps at SS against 350 ps with the BUFx2 clock
-  driver of the limits. Three attempts did not close it: the root at the
-  tree's centre (r09, 393.8 ps), the root beside the port with double-width
-  clock nets (r10, 390.5 ps), and an entry buffer at the port with the root
-  at the centre (r11, a placed estimate of 352.4 ps against r10's 366.1 ps,
-  not routed). Most registers are gated and sit behind eight buffer stages.
-  On r10's latest register at SS, 80 ps is the wire from the root beside
-  the port to the tree's first level (125 um, six loads) and 46 ps the wire
-  from the tree's last level to a cluster buffer. A probe on r10's database
-  that split the root net with two buffers moved the placed estimate from
-  366.1 to 339.9 ps (runs/r15_eco.rst); it is not in the flow.
+Open:
+- Insertion delay is 380.4 ps at SS against 350 ps with the BUFx2 clock
+  driver of the limits (r17; 390.5 ps in r10). Three attempts did not close
+  it: the root at the tree's centre (r09, 393.8 ps), the root beside the port
+  with double-width clock nets (r10, 390.5 ps), and an entry buffer at the
+  port with the root at the centre (r11, a placed estimate of 352.4 ps
+  against r10's 366.1 ps, not routed). Most registers are gated and sit
+  behind eight buffer stages. On r10's latest register at SS, 80 ps is the
+  wire from the root beside the port to the tree's first level (125 um, six
+  loads) and 46 ps the wire from the tree's last level to a cluster buffer.
+  A probe on r10's database that split the root net with two buffers moved
+  the placed estimate from 366.1 to 339.9 ps (runs/r15_eco.rst); it is not
+  in the flow, since it needs the tree rebuilt and the block routed again.
+- Hold at FF passes by 2.05 ps only, on a scan input whose capturing
+  register and launching gate copy took slower or lower-hold flavours in
+  the ECO (runs/r16_eco_signoff.rst). That capturing register is the one
+  LVT flop of the block, where the flow otherwise keeps flops RVT.
 - Two mutants survive, 11 and 93. Neither changes anything that a legal
   input can show, as the specification argues under "Mutants that survive".
 
-The macro lead at FF (43.7 ps against a planned 45 ps) is no longer an open
-item: it is the means to the macros' input hold, which passes at FF, and the
-specification now states it so.
+The records of runs r10 and r12 to r17 give the path to this state: the ECO
+stages left 26 nets open in r12 and 22 in r16 before r17 kept every wire.
 
 ## Building
 
@@ -120,9 +107,9 @@ specification now states it so.
 |---|---|
 | `make ci` | the test command: the bench, coverage and mutants through `signoff run --only`, the flow to global placement with its own checks and the bad inputs that must fail them, and the early sign-off on the placed database |
 | `make place` | synthesis, floorplan, power grid, taps, scan replacement, global and detailed placement |
-| `make route` | clock tree, scan stitching after the tree, repair at SS and FF, global and detailed routing |
-| `make eco` | repeaters on the long scan-out port nets, slew, setup and hold repair on the extracted routed database (extracted in a session of its own), then a detailed route of every net from a whole global route, in a session of its own; not yet in the chain to the final database |
-| `make eco_vt` | threshold-voltage swaps, with the same outline and pins, for the setup misses left after `make eco`; no wire changes |
+| `make route` | clock tree, scan stitching after the tree, repair at SS and FF, global and detailed routing, then `make eco` and `make eco_vt` |
+| `make eco` | repeaters on the long scan-out port nets, slew, setup and hold repair on the extracted routed database (extracted in a session of its own), then a detailed route of every net from a whole global route, in a session of its own |
+| `make eco_vt` | threshold-voltage swaps, with the same outline and pins, for the setup misses left after `make eco` (chosen by the resizer in one session, applied to the database in another) and for hold misses at FF; fails if a wire is lost |
 | `make ir-estimate IR_POWER=...` | static IR drop of the power grid on the placed database, loaded with the instance power of an earlier sign-off run, to judge a grid before routing |
 | `make gds` | the final database with fillers, its DEF and netlists, and the GDS |
 | `make model` | the protocol models (Murphi, through rumur) and the throughput model, outside CI |
@@ -145,4 +132,4 @@ Build products go to `build/`, which is never committed.
 - `doc/design_review.rst`: review findings with their fixes and covering tests
 - `doc/integration.rst`: notes for chip integration
 - `runs/`: the table of runs and a record of each run that decided something;
-  `runs/r13_release.rst` is the release run
+  `runs/r17_signoff_pass.rst` is the run of record
