@@ -232,3 +232,6 @@ beside it.
 
 The landing commit after r15 (34c1be1) was checked from an empty clone on an
 idle machine: ``.ci/run`` passed in 997 s.
+
+The commit that records r16 and r17 (75fd0ce) was checked from an empty
+clone on an idle machine: ``.ci/run`` passed in 693 s.
