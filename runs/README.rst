@@ -191,6 +191,16 @@ routed database.
      - 0
      - pass
      - 48,337
+   * - r18
+     - c40a885
+     - clock tree stage only, ten insertion delay probes on placement estimates (best 336.3 ps against 366.1 ps), not routed
+     - 99,295
+     - not reported
+     - not reported
+     - not reported
+     - not measured
+     - not run
+     - 48,337
 
 From r08 on, WNS, TNS and hold are sign-off's, with extracted parasitics at
 every corner, and hold is the worst over SS, TT and FF.
@@ -221,8 +231,8 @@ Records: ``r01_first_placement.rst``, ``r02_clean_placement.rst``,
 ``r04_queued_marks.rst``, ``r05_first_tree.rst``, ``r07_clock_rebuild.rst``,
 ``r08_first_route.rst``, ``r09_grid_mesh.rst``, ``r10_closure.rst``,
 ``r11_clock_entry.rst``, ``r12_eco.rst``, ``r13_release.rst``,
-``r14_scan_out_buffer.rst``, ``r15_eco.rst``, ``r16_eco_signoff.rst`` and
-``r17_signoff_pass.rst``.
+``r14_scan_out_buffer.rst``, ``r15_eco.rst``, ``r16_eco_signoff.rst``,
+``r17_signoff_pass.rst`` and ``r18_insertion_probes.rst``.
 
 Release 1.0 (860a358) was checked from an empty clone: ``.ci/run`` passed in
 1,035 s while the release run ran beside it. The code of the landing commit after it
