@@ -3,7 +3,7 @@ r18: insertion delay probes at the clock tree stage
 
 Not a flow change. Commit c40a885's clock tree stage (``make cts``), run
 again from r10's placed database (stages up to ``place`` unchanged) with
-one change each, in folders of their own; the own insertion check then read
+one change each (fifteen trials), in folders of their own; the own insertion check then read
 each tree with placement estimates at SS (``scripts/check_insertion.tcl``
 without SPEF). Each tree took about 52 s. Nothing was routed.
 
@@ -34,10 +34,16 @@ over the estimate.
      - 339.5 ps (the tree is unchanged)
    * - the split, with BUFx16f and BUFx24 added to the tree's buffers
      - 389.5 ps
+   * - the split, and on fourth-level nets (or third and fourth) whose
+       loads stand 40, 50 or 60 um or more from their driver, the far half
+       of the loads behind a buffer half way to them, nets whose loads are
+       all far left alone (three trials)
+     - 339.5 ps (5 to 10 nets split; the latest register's net is one whose
+       loads are all far)
    * - the split, and on each fourth-level net whose loads stand 40 um or
        more from their driver, the far half of the loads behind a buffer
        half way to them (three quarters of the way where every load is far)
-     - 336.3 ps (15 nets split)
+     - 336.3 ps (15 nets split; the same with 70 um, 7 nets)
    * - as above for the first to fourth levels
      - 378.4 ps (29 nets split)
 
