@@ -193,7 +193,7 @@ routed database.
      - 48,337
    * - r18
      - c40a885
-     - clock tree stage only, fifteen insertion delay probes on placement estimates (best 336.3 ps against 366.1 ps), not routed
+     - clock tree stage only, eighteen insertion delay probes on placement estimates (best 336.3 ps against 366.1 ps), not routed
      - 99,295
      - not reported
      - not reported

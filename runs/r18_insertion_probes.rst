@@ -3,7 +3,7 @@ r18: insertion delay probes at the clock tree stage
 
 Not a flow change. Commit c40a885's clock tree stage (``make cts``), run
 again from r10's placed database (stages up to ``place`` unchanged) with
-one change each (fifteen trials), in folders of their own; the own insertion check then read
+one change each (eighteen trials), in folders of their own; the own insertion check then read
 each tree with placement estimates at SS (``scripts/check_insertion.tcl``
 without SPEF). Each tree took about 52 s. Nothing was routed.
 
@@ -46,6 +46,12 @@ over the estimate.
      - 336.3 ps (15 nets split; the same with 70 um, 7 nets)
    * - as above for the first to fourth levels
      - 378.4 ps (29 nets split)
+   * - the split, and each fourth-level buffer moved half way (three
+       quarters of the way) to the centroid of its loads
+     - 338.5 ps (350.0 ps)
+   * - the split, and each third- and fourth-level buffer moved half way to
+       the centroid of its loads
+     - 340.8 ps
 
 With the split, the latest path at SS on the estimate runs: 31.2 ps to the
 root's output, 38.5 ps through the near split buffer, 110.8 ps through four
@@ -58,6 +64,8 @@ The best trial is 29.8 ps under the stage as committed on the estimate,
 which would leave about 351 to 361 ps routed against 350 ps. The tree
 builder places the fourth level's buffers at the points of its tree, not
 near the clusters that they drive, and that wire is now the largest single
-delay; moving those buffers, or the clusters, is the next step. Nothing of
+delay. Moving those buffers toward their loads only moves the wire in front
+of them (338.5 ps at best), so what is left is the tree's depth: eight
+buffers and a gate copy stand between the port and every gated register. Nothing of
 this is in the flow, since each trial needs the block routed again from the
 clock tree stage on (about four hours with the ECO's route).

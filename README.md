@@ -89,7 +89,7 @@ Open:
   wire from the root beside the port to the tree's first level (125 um, six
   loads) and 46 ps the wire from the tree's last level to a cluster buffer.
   A probe on r10's database that split the root net with two buffers moved
-  the placed estimate from 366.1 to 339.9 ps (runs/r15_eco.rst). Fifteen probes
+  the placed estimate from 366.1 to 339.9 ps (runs/r15_eco.rst). Eighteen probes
   of the clock tree stage (runs/r18_insertion_probes.rst) reached 336.3 ps
   on the estimate at best, by that split and a buffer in front of the far
   loads of the tree's most spread nets, which would leave about 351 to
