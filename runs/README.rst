@@ -244,4 +244,5 @@ The landing commit after r15 (34c1be1) was checked from an empty clone on an
 idle machine: ``.ci/run`` passed in 997 s.
 
 The commit that records r16 and r17 (75fd0ce) was checked from an empty
-clone on an idle machine: ``.ci/run`` passed in 693 s.
+clone on an idle machine: ``.ci/run`` passed in 693 s. The commit that adds
+r18's record (b6f785f) passed from an empty clone in 682 s.
