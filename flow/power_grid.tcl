@@ -26,7 +26,7 @@ set bump_columns [bump_lines $die_width]
 set bump_rows [bump_lines $die_height]
 
 # Find where the strap pairs start
-# A VDD and a VSS strap run every 10 um on M9 and M8, and one pair is centred under every bump column and row. The offset counts to the first strap's centre.
+# A VDD and a VSS strap pair repeats every 6.25 um (top_pitch) on M9 and M8, and one pair is centred under every bump column and row. The offset counts to the first strap's centre.
 # With pairs only under the bumps, the drop reached 7.2% at the measured load, since M5 to M7 had to carry the current 25 um sideways.
 set pair_offset [expr {($top_width + $top_spacing) / 2}]
 set m9_offset [expr {fmod([lindex $bump_columns 0] - $pair_offset - $core_x0, $top_pitch)}]

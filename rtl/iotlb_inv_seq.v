@@ -29,6 +29,8 @@ module iotlb_inv_seq #(
     input  wire [CONTEXTS-1:0] context_enable,
     output wire                set_clean_valid,
     output wire [6:0]          set_clean_context,
+    input  wire                repoint_valid,
+    input  wire [6:0]          repoint_context,
 
     // bank commands
     output wire [3:0]          bank_inv_valid,
@@ -88,6 +90,9 @@ module iotlb_inv_seq #(
     // that grant, so the invalidation stays active until then.
     localparam DRAIN = 2'd3;
 
+    // Context IDs stay below CONTEXTS, so this one matches no bank entry, descriptor or miss
+    localparam NO_CONTEXT = 7'h7F;
+
     genvar e;
 
     // Input register
@@ -117,6 +122,7 @@ module iotlb_inv_seq #(
     reg [79:0]  entry_count;
     wire [63:0]  entry_id;
     wire [55:0]  entry_context;
+    wire [55:0]  entry_context_kept;
     wire [287:0] entry_first;
     wire [287:0] entry_last;
     reg [2:0]   head;
@@ -206,6 +212,27 @@ module iotlb_inv_seq #(
         end
     end
 
+    // Keep the directory's last re-point for a cycle. A search in the cycle before a write
+    // takes effect still found the old PASID, and its context is checked from flops.
+    reg       repoint_late_valid;
+    reg [6:0] repoint_late_context;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            repoint_late_valid <= 1'b0;
+        end else begin
+            repoint_late_valid <= repoint_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        repoint_late_context <= repoint_context;
+    end
+
+    // Drop a re-pointed context from the search result
+    wire search_repointed = (repoint_valid & (search_context == repoint_context)) | (repoint_late_valid & (search_context == repoint_late_context));
+    wire [6:0] search_context_kept = search_repointed ? NO_CONTEXT : search_context;
+
     // Work out both forms of the range while the directory is searched
     wire [35:0] range_end = in_vpn + {26'd0, in_pages};
     wire        quad_carry = ({1'b0, in_vpn[1:0]} + {1'b0, in_pages[1:0]}) > 3'd3;
@@ -241,19 +268,34 @@ module iotlb_inv_seq #(
             );
 
             reg [7:0]  id;
-            reg [6:0]  context_id;
             reg [35:0] first;
             reg [35:0] last;
             reg        wide;
             reg        sweep;
             always @(posedge entry_clock) begin
                 id <= in_id;
-                context_id <= search_context;
                 first <= new_first;
                 last <= new_last;
                 wide <= new_wide;
                 sweep <= new_sweep;
             end
+
+            // Replace the context once the directory gives it another PASID
+            reg  [6:0] context_id;
+            wire       repointed = repoint_valid & (context_id == repoint_context);
+            wire       context_clock;
+            iotlb_clock_gate context_gate (
+                .clk         (clk),
+                .enable      (write_onehot[e] | repointed),
+                .test_enable (scan_en),
+                .gated_clock (context_clock)
+            );
+
+            always @(posedge context_clock) begin
+                context_id <= write_onehot[e] ? search_context_kept : NO_CONTEXT;
+            end
+
+            assign entry_context_kept[7*e +: 7] = repointed ? NO_CONTEXT : context_id;
 
             assign entry_id[8*e +: 8] = id;
             assign entry_context[7*e +: 7] = context_id;
@@ -278,7 +320,7 @@ module iotlb_inv_seq #(
     wire work_skip_input = work_idle & looked_up & (work_pointer == tail) & ~search_found;
     wire work_load = work_from_input | work_from_queue;
     wire load_sweep = work_from_input ? new_sweep : entry_sweep[work_pointer];
-    wire [6:0]  load_context = work_from_input ? search_context : entry_context[7*work_pointer +: 7];
+    wire [6:0]  load_context = work_from_input ? search_context_kept : entry_context_kept[7*work_pointer +: 7];
     wire [33:0] load_group = work_from_input ? new_first[35:2] : work_first_stored[35:2];
     wire [3:0]  load_last_mask = work_from_input ? new_last_mask : (4'hF >> (2'd3 - work_last_stored[1:0]));
     wire [3:0]  load_first_mask = work_from_input ? new_first_mask : (4'hF << work_first_stored[1:0]);
@@ -329,9 +371,16 @@ module iotlb_inv_seq #(
 
     always @(posedge clk) begin
         if (work_load) begin
+            work_context <= load_context;
+        end else if (repoint_valid & (work_context == repoint_context)) begin
+            work_context <= NO_CONTEXT;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (work_load) begin
             work_entry <= work_pointer;
             work_sweep <= load_sweep;
-            work_context <= load_context;
             work_group <= load_sweep ? 34'd0 : load_group;
             work_remaining <= load_remaining;
             work_last_mask <= load_last_mask[3:1];
@@ -386,9 +435,16 @@ module iotlb_inv_seq #(
     always @(posedge scan_clock) begin
         scan_entry <= scan_pointer;
         scan_wide_q <= scan_from_input ? new_wide : entry_wide[scan_pointer];
-        scan_context_q <= scan_from_input ? search_context : entry_context[7*scan_pointer +: 7];
         scan_first_q <= scan_from_input ? new_first : entry_first[36*scan_pointer +: 36];
         scan_last_q <= scan_from_input ? new_last : entry_last[36*scan_pointer +: 36];
+    end
+
+    always @(posedge clk) begin
+        if (scan_load) begin
+            scan_context_q <= scan_from_input ? search_context_kept : entry_context_kept[7*scan_pointer +: 7];
+        end else if (repoint_valid & (scan_context_q == repoint_context)) begin
+            scan_context_q <= NO_CONTEXT;
+        end
     end
 
     // Sort the count events by entry as they arrive, and register the sums, because the
@@ -558,14 +614,14 @@ module iotlb_inv_seq #(
     always @(posedge accept_clock) begin
         accept_index_q <= tail;
         accept_wide_q <= new_wide;
-        accept_context_q <= search_context;
+        accept_context_q <= search_context_kept;
         accept_first_q <= new_first;
         accept_last_q <= new_last;
     end
 
     always @(posedge clk) begin
         cmp_id_q <= entry_id[8*head +: 8];
-        clean_context_q <= entry_context[7*head +: 7];
+        clean_context_q <= entry_context_kept[7*head +: 7];
     end
 
     assign host_inv_ready = in_ready & ~port_reset;

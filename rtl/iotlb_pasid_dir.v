@@ -28,6 +28,8 @@ module iotlb_pasid_dir #(
     input  wire [6:0]          set_clean_context,
     input  wire                set_large_valid,
     input  wire [6:0]          set_large_context,
+    output wire                repoint_valid,
+    output wire [6:0]          repoint_context,
 
     // register access
     input  wire [6:0]          access_index,
@@ -215,7 +217,9 @@ module iotlb_pasid_dir #(
             entry_large <= {CONTEXTS{1'b0}};
         end else begin
             for (index = 0; index < CONTEXTS; index = index + 1) begin
-                if (set_clean_valid & (set_clean_context == index[6:0])) begin
+                // Skip the clean mark on an entry enabled at the completion edge, because the
+                // sequencer decided the mark from ENABLE as it stood before that edge.
+                if (set_clean_valid & (set_clean_context == index[6:0]) & ~entry_enable[index]) begin
                     entry_clean[index] <= 1'b1;
                     entry_large[index] <= 1'b0;
                 end
@@ -246,6 +250,11 @@ module iotlb_pasid_dir #(
     always @(posedge clk) begin
         disable_context <= access_index;
     end
+
+    // Report a write that gives the context another PASID or clears VALID. Invalidations
+    // still holding the context must match nothing in it from the edge the write takes effect.
+    assign repoint_valid = commit & ~(was_valid & load_entry_valid & ~pasid_changes);
+    assign repoint_context = access_index;
 
     // read an entry back
     always @(posedge clk) begin

@@ -241,6 +241,8 @@ module redgum_iotlb #(
     wire                dir_large;
     wire                set_clean_valid;
     wire [6:0]          set_clean_context;
+    wire                repoint_valid;
+    wire [6:0]          repoint_context;
     wire                large_valid;
     wire [6:0]          large_context;
     wire [6:0]          dir_access_index;
@@ -274,6 +276,8 @@ module redgum_iotlb #(
         .set_clean_context (set_clean_context),
         .set_large_valid   (large_valid),
         .set_large_context (large_context),
+        .repoint_valid     (repoint_valid),
+        .repoint_context   (repoint_context),
         .access_index      (dir_access_index),
         .load_valid        (dir_load_valid),
         .load_pasid        (dir_load_pasid),
@@ -716,6 +720,8 @@ module redgum_iotlb #(
         .context_enable     (context_enable),
         .set_clean_valid    (set_clean_valid),
         .set_clean_context  (set_clean_context),
+        .repoint_valid      (repoint_valid),
+        .repoint_context    (repoint_context),
         .bank_inv_valid     (bank_inv_valid),
         .bank_inv_ready     (bank_inv_ready),
         .bank_inv_sweep     (bank_inv_sweep),
