@@ -17,7 +17,9 @@ Conventions
 
 Every port except the AHB-Lite slave and the test pins is synchronous to the
 rising edge of ``clk_core``. The AHB-Lite slave is synchronous to ``hclk``,
-which is asynchronous to ``clk_core``.
+which is asynchronous to ``clk_core``. Either clock can run at any frequency
+up to its rated one, in any ratio to the other. Bounds given in ``hclk``
+cycles hold at the rated frequencies.
 
 A valid/ready pair transfers on a rising edge at which both are 1. The sender
 must hold valid and its payload stable until the transfer. Every ready output
@@ -417,7 +419,9 @@ the bank, no fill answer waits for the port and the miss table has room.
 Under contention no bound is given, because a request can wait behind
 sweeps, which run back to back when several are queued. A request is always
 answered once the host answers its misses. If the host stops answering
-misses, every port stops once the miss table is full, hits included.
+misses, every port stops, hits included, once the miss table cannot take a
+miss for every lookup in flight, which can be with 13 misses outstanding. The
+host must not wait for further misses before it sends a fill.
 
 Descriptors and retire
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -492,7 +496,8 @@ do it. A fill whose tag is not outstanding is taken, ignored and counted in
 STRAY_FILLS.
 
 A fill answers its request on the requesting port with ``dmaP_rsp_hit`` = 0.
-The answer is launched no later than edge 13 after the fill transfers,
+The answer is launched no later than edge 13 after the later of the fill's
+transfer and the launch of the port's previous fill answer,
 whatever traffic the port carries, because the port leaves one issue cycle
 empty for it. ``host_fill_ready`` is never 0 for more than 16 cycles in a row
 outside a core reset.
@@ -529,13 +534,14 @@ Invalidation port
 An invalidation is outstanding from the edge at which it transfers until the
 edge that launches its completion. Up to eight can be outstanding.
 ``host_inv_ready`` is never 1 while eight are outstanding, and is 1 again no
-later than 2 cycles after fewer than eight are outstanding.
+later than 2 cycles after fewer than eight are outstanding. It is also 0 for
+one cycle after every transfer.
 
 With ``host_inv_range`` = 0, the invalidation covers every page of the PASID.
 With ``host_inv_range`` = 1, it covers the N = ``host_inv_pages`` + 1 pages
-from ``host_inv_vpn`` upward (1 to 1024 pages). A range does not wrap past the
-last VPN. A 2 MB translation is covered when its 2 MB region overlaps the
-range.
+from ``host_inv_vpn`` upward (1 to 1024 pages). A range must not pass the
+last VPN (``host_inv_vpn`` + ``host_inv_pages`` at most 0xFFFFFFFFF). A 2 MB
+translation is covered when its 2 MB region overlaps the range.
 
 The block finds the context of the PASID in the directory (valid entries,
 enabled or not). Then:
@@ -593,7 +599,8 @@ Completions that the testbench must check:
    * - Open at acceptance
      - At the completion edge of invalidation I, no translation that I
        covers is still open (answered and not retired) if it was launched at
-       or before I's acceptance edge.
+       or before I's acceptance edge. A retire that transfers at the
+       completion edge counts as open at it.
    * - Stale fills
      - The same holds for a fill answer to a miss that transferred at or
        before I's acceptance edge.
@@ -697,8 +704,9 @@ The slave decodes ``ahb_haddr[11:0]`` and accepts word accesses only.
 Registers on the ``hclk`` side (ID, STATUS) answer with no wait state.
 Core-side registers (CONTROL, the counters and the directory) are reached
 through a handshake between the clocks, so the slave inserts wait states. A
-core-side access completes within 12 ``hclk`` cycles with both clocks at
-their rated frequencies.
+core-side access completes within 12 ``hclk`` cycles, counted from the
+``hclk`` edge that samples its address phase to the edge that ends its data
+phase, with both clocks at their rated frequencies.
 
 An access ends with the two-cycle ERROR response, and has no effect, when:
 
@@ -852,16 +860,21 @@ counted in REFUSED when:
      - Lookups would find an entry that invalidations cannot
 
 Every other write is taken as written. Setting ENABLE clears CLEAN. CLEAN is
-set, and LARGE cleared, when a PASID-wide invalidation of the entry completes
-and the entry was disabled from that invalidation's acceptance to its
-completion. LARGE is set by a 2 MB fill of the context that is not a fault,
-no later than the edge at which that fill is written into its bank. A range
-invalidation accepted from then on is widened, and one accepted earlier
-finds the fill's miss still outstanding and makes it stale.
+set, and LARGE cleared, at the edge after the completion edge of a PASID-wide
+invalidation of the entry, if the entry was disabled from that invalidation's
+acceptance edge up to and including its completion edge. LARGE is set by
+every 2 MB fill of the context that is not a fault, whether it is written or
+not, no later than the edge that launches its answer. A range invalidation
+accepted from then on is widened, and one accepted earlier finds the fill's
+miss still outstanding and makes it stale.
 
 To re-point a context to another PASID, you clear ENABLE, have the host send a
 PASID-wide invalidation of the old PASID, wait for its completion and for
-CLEAN, and then write the new PASID.
+CLEAN, and then write the new PASID. From the edge at which a write that
+changes an entry's PASID or clears its VALID takes effect, every outstanding
+invalidation that found the entry matches nothing in that context. It clears
+no bank entry, counts no descriptor or miss and sets no flag of the entry, so
+the new PASID's translations never hold it up.
 
 Disabling an entry stops lookups at once. Requests already queued for the
 context are marked at the disable and answered with a fault when they issue,
@@ -976,9 +989,9 @@ Where requests meet
      - The pending descriptor is compared like one in the descriptor memory.
        It is counted once, as a descriptor, and its miss is marked stale but
        not counted. The answer is covered by the "Stale fills" check.
-   * - A fill accepted while the port's previous fill descriptor is pending
-     - Not possible. ``host_fill_ready`` stays 0 until that descriptor is
-       written, within the bound given under `Fill handling`_.
+   * - A fill for a port whose previous fill answer has not been launched
+     - Taken. It waits in the block, with ``host_fill_ready`` at 0 for every
+       port, until that answer is launched.
    * - A retire during a scan
      - The descriptor's count is released exactly once, whether the retire
        falls before the scan reads the slot, after the count update, or
@@ -1008,7 +1021,14 @@ Where requests meet
    * - A completion and an enable of that entry at the same edge
      - CLEAN stays 0. It is set only if ENABLE was 0 from the acceptance
        edge up to and including the completion edge.
+   * - A directory write that changes the PASID of an entry, or clears its
+       VALID, while an invalidation that found the entry is outstanding
+     - The write is taken if CLEAN is 1. A search at the edge at which it
+       takes effect, or before, finds the old PASID. From that edge the
+       invalidation matches nothing in the context and completes within the
+       progress bound under `Completion`_, whatever the new PASID holds.
    * - An AHB-Lite access while the core is in reset
      - ID and STATUS answer OKAY. Every core-side register answers ERROR.
-   * - A counter event in the cycle of a CLEAR
-     - The event may or may not be counted.
+   * - A counter event less than 8 cycles before the edge at which a CONTROL
+       write takes effect, or at that edge
+     - The write may or may not act on it.

@@ -153,9 +153,10 @@ Units
      - ``iotlb_sram_256x128``, ``iotlb_sram_128x64_2p``,
        ``iotlb_clock_gate``, ``iotlb_sync``, ``iotlb_reset_sync``
 
-CONTEXTS is the sizing parameter, 64 by default, and 48 to 80 is accepted.
-The context ID is 7 bits wide at every size so that the word formats do not
-move.
+CONTEXTS is the sizing parameter, 48 in the delivered top level, and 48 to 80
+is accepted. The context ID is 7 bits wide at every size so that the word
+formats do not move. No entry has ID 127, which the invalidation sequencer
+uses as a context that matches nothing.
 
 The tag and data macros are ``fakeram_256x128`` (one-cycle read, whole-word
 write, a read of the address being written returns the old word). The
@@ -250,15 +251,16 @@ takes the bank between them. The write goes to the way that already holds
 the same page, else to an invalid way, else to the LRU way, so no two ways of
 a set ever match one address.
 
-Lookups issue only while the miss table has a free entry for every lookup in
-flight. With 32 entries and at most 16 lookups in flight, 16 misses can be
-outstanding before hits slow down, so a miss never stalls the pipeline.
+Lookups issue only while each group of eight miss entries has five free, so
+lookups stop with 13 misses outstanding at the earliest. A single miss never
+stalls the pipeline.
 While a fill answer waits in its port's buffer, that port issues nothing for
 one cycle. The empty slot reaches S6 a few cycles later and the answer takes
 it, so a port that streams hits cannot starve its own fill answers. Each port
-has its own answer buffer, and a fill is not taken while its port's previous
-fill descriptor is still pending, so a waiting answer holds the fill port only
-for fills to that port.
+has its own answer buffer, and a fill for a port whose answer buffer or
+pending-descriptor register is still full waits in the fill input register,
+which holds ``host_fill_ready`` at 0 for every port until that port's answer
+leaves.
 
 Invalidation and in-flight tracking
 -----------------------------------
@@ -336,9 +338,22 @@ again when it issues and answered with a fault. Invalidations still find a
 disabled context until software clears VALID. A directory write is refused
 with an AHB ERROR when it would make a PASID valid in two entries, when it
 changes the PASID of or clears VALID in a valid entry that is not CLEAN, or
-when it sets ENABLE without VALID. An entry becomes CLEAN when a PASID-wide
-invalidation of it completes and it was disabled from that invalidation's
-acceptance to its completion. Setting ENABLE clears CLEAN.
+when it sets ENABLE without VALID. An entry becomes CLEAN at the edge after
+the completion edge of a PASID-wide invalidation of it, if it was disabled
+from that invalidation's acceptance edge up to and including its completion
+edge. The sequencer decides the mark from ENABLE as it stood before the
+completion edge, and the directory drops the mark if ENABLE is 1 when it
+arrives. Setting ENABLE clears CLEAN.
+
+A taken write that changes an entry's PASID or clears its VALID is reported
+to the sequencer in the cycle before it takes effect. At that edge the
+sequencer replaces the context ID with 127 in every queue entry, in the work
+and scan engines, in the acceptance report and in the clean mark, so an
+invalidation that found the old PASID matches nothing of the new one and
+cannot be held up by its translations. A directory search made in the cycle
+before the write takes effect still finds the old PASID. Its result is
+checked against the write a cycle later, from flops, before it reaches the
+queue.
 
 Second-review cases
 ~~~~~~~~~~~~~~~~~~~
