@@ -3383,6 +3383,192 @@
     wait_core(8);
   endtask
 
+  // enable_at_completion: an enable that takes effect at the completion edge of a sweep
+
+  localparam int ENTRY_EDGE = 0;
+  localparam bit [19:0] PASID_EDGE = 20'h0_E0E0;
+  localparam bit [19:0] PASID_EDGE_NEXT = 20'h0_E0E1;
+
+  // Cycle count at another time, from the last rising edge of clk_core
+  function automatic longint cycle_at(realtime at);
+    return cycle + longint'($floor((at - core_rise_ns) / core_period));
+  endfunction
+
+  function automatic realtime hclk_rise_after(realtime at);
+    realtime first;
+    first = hclk_start + hclk_period / 2.0;
+    return first + hclk_period * ($floor((at - first) / hclk_period) + 1.0);
+  endfunction
+
+  // A write takes effect at one clk_core edge of its data phase, so the completion is placed on
+  // every edge of the enable's data phase in turn, one sweep each. The enable's data is taken at
+  // an hclk rise in the middle of a clk_core cycle, which fixes the first core edge that can see
+  // it, and the sweep's acceptance is placed against that edge. The first trial also measures
+  // the data phase.
+  task automatic test_enable_at_completion();
+    bit [47:0] page;
+    bit covered[int];
+    int first_offset;
+    int last_offset;
+    int estimate;
+    int reached;
+    int handle;
+    int id;
+    bit planned;
+    bit changed;
+    start_run();
+    page = make_va(26'h0EC_0000, 1, 77, 12'h000);
+    fill_latency = 4;
+    hold_min = 2;
+    hold_max = 10;
+    stream_va = '{page};
+    stream_pasid = PASID_EDGE;
+    stream_kind = EXPECT_ANY;
+
+    note("entry enabled, then disabled for the sweeps");
+    load_pasid(ENTRY_EDGE, PASID_EDGE);
+    dir_set(ENTRY_EDGE, dir_word(PASID_EDGE, 1'b1, 1'b0));
+
+    // place the completion on each edge of the data phase
+    first_offset = 0;
+    last_offset = 0;
+    estimate = SWEEP_LIMIT - 1;
+    changed = 1'b0;
+    for (int pass = 0; pass < 3 && !changed; pass++)
+      for (int target = first_offset; target <= last_offset && !changed; target++)
+        if (!covered.exists(target)) begin
+          enable_across_completion(target, estimate, reached, planned, first_offset, last_offset, changed);
+          if (planned)
+            covered[reached] = 1'b1;
+        end
+    note($sformatf("data phase from %0d to %0d edges after the enable's data reached the core", first_offset,
+                   last_offset));
+    for (int target = first_offset; target <= last_offset && !changed; target++)
+      if (!covered.exists(target))
+        fail($sformatf("bench: no sweep completed %0d edges after the enable's data reached the core", target));
+    if (changed) begin
+      drain();
+      return;
+    end
+
+    // repoint the entry as the directory rules give it
+    note("sweep while disabled, then repoint to the next PASID");
+    handle = invalidate(1'b0, PASID_EDGE);
+    wait_complete(handle, 1000);
+    wait_core(20);
+    dir_check(ENTRY_EDGE);
+    dir_set(ENTRY_EDGE, dir_word(PASID_EDGE_NEXT, 1'b1, 1'b0));
+    dir_set(ENTRY_EDGE, dir_word(PASID_EDGE_NEXT, 1'b1, 1'b1));
+    id = submit(2, PASID_EDGE_NEXT, page, 1'b0, EXPECT_MISS);
+    wait_answer(id);
+    drain();
+  endtask
+
+  // One trial: a PASID-wide sweep of the disabled entry, with the enable placed so that the
+  // completion is launched `target` core edges after the first edge that can see the enable's
+  // data. The engines request the page in every cycle from shortly before the completion, so
+  // that a context wrongly marked clean still holds the page when it is given to the next PASID.
+  task automatic enable_across_completion(int target, inout int estimate, output int reached, output bit planned,
+                                          inout int first_offset, inout int last_offset, inout bit changed);
+    realtime rise;
+    realtime taken;
+    real phase;
+    longint seen_at;
+    longint accept;
+    int data_first;
+    int data_last;
+    bit popped;
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit [31:0] mask;
+    bit error;
+    int handle;
+    int id;
+
+    // choose the hclk rise that starts the enable, with its data taken mid-cycle
+    wait_core(1);
+    rise = hclk_rise_after($realtime + core_period * real'(estimate - target + 4));
+    forever begin
+      taken = rise + 2.0 * hclk_period;
+      phase = (taken - core_rise_ns) / core_period;
+      phase = phase - $floor(phase);
+      if (phase > 0.25 && phase < 0.75)
+        break;
+      rise += hclk_period;
+    end
+    seen_at = cycle_at(taken) + 1;
+    data_first = int'(cycle_at(rise + hclk_period) + 1 - seen_at);
+    accept = seen_at + target - estimate;
+
+    // accept the sweep, stream the page from shortly before the completion, and write the enable
+    wait_core(int'(accept - 2 - cycle));
+    handle = invalidate(1'b0, PASID_EDGE);
+    popped = 1'b0;
+    data_last = 0;
+    fork
+      begin
+        wait_core(estimate - 40);
+        for (int p = 0; p < PORTS; p++)
+          traffic[p] = TRAFFIC_STREAM;
+      end
+      begin
+        while ($realtime < rise - hclk_period / 2.0 - 0.01)
+          @(negedge hclk);
+        fork
+          dir_set(ENTRY_EDGE, dir_word(PASID_EDGE, 1'b1, 1'b1));
+          begin
+            @(negedge hclk);
+            popped = ahb_queue.size() == 0;
+          end
+        join
+        data_last = int'(cycle_at($realtime - hclk_period / 2.0) - seen_at);
+        dir_set(ENTRY_EDGE, dir_word(PASID_EDGE, 1'b1, 1'b0));
+      end
+    join
+    wait_complete(handle, 1000);
+    stop_traffic();
+    drain();
+
+    // score the trial from the edges that were reached
+    reached = int'(inv_done_cycle[handle] - 1 - seen_at);
+    planned = popped && inv_accept_cycle[handle] == accept;
+    estimate = int'(inv_done_cycle[handle] - 1 - inv_accept_cycle[handle]);
+    if (data_first < first_offset)
+      first_offset = data_first;
+    if (data_last > last_offset)
+      last_offset = data_last;
+    if (planned)
+      note($sformatf("sweep completed %0d edges after the enable's data reached the core", reached));
+    else
+      note($sformatf("sweep completed %0d edges after the enable's data reached the core, off plan and not counted",
+                     reached));
+
+    // check that CLEAN reads 0 and that the entry keeps its PASID
+    ahb_read(REG_DIR + 32'(4 * ENTRY_EDGE), data, error);
+    expected = model.dir_expected(ENTRY_EDGE, mask);
+    if (error)
+      fail($sformatf("DIR[%0d] read answered ERROR", ENTRY_EDGE));
+    else if (data[DIR_CLEAN])
+      fail($sformatf("DIR[%0d] reads CLEAN 1 after ENABLE was set around the sweep's completion (%0d edges after the enable's data reached the core), but setting ENABLE clears CLEAN and a completion at the enable's edge leaves it 0",
+                     ENTRY_EDGE, reached));
+    else if (((data ^ expected) & mask) != 0)
+      fail($sformatf("DIR[%0d] reads %08h, expected %08h (mask %08h)", ENTRY_EDGE, data, expected, mask));
+    dir_write(ENTRY_EDGE, dir_word(PASID_EDGE_NEXT, 1'b1, 1'b0), error);
+    if (error)
+      return;
+
+    // show what the next PASID is given for the page
+    fail($sformatf("DIR[%0d] took PASID %05h while its CLEAN had to be 0, which the directory rules refuse",
+                   ENTRY_EDGE, PASID_EDGE_NEXT));
+    changed = 1'b1;
+    dir_set(ENTRY_EDGE, dir_word(PASID_EDGE_NEXT, 1'b1, 1'b1));
+    id = submit(0, PASID_EDGE_NEXT, stream_va[0], 1'b0, EXPECT_MISS);
+    wait_answer(id);
+    if (model.log[id].hit)
+      fail($sformatf("PASID %05h hit page %09h with PA %013h in a context that PASID %05h held", PASID_EDGE_NEXT,
+                     stream_va[0][47:12], model.log[id].pa, PASID_EDGE));
+  endtask
+
   // Settings that tests change, as every test starts with them
   task automatic default_settings();
     hold_min = 2;
@@ -3415,6 +3601,7 @@
       "charges": test_charges();
       "active_misses": test_active_misses();
       "probe_end": test_probe_end();
+      "enable_at_completion": test_enable_at_completion();
       default: abort_run($sformatf("unknown test %s", name));
     endcase
   endtask

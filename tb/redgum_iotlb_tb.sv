@@ -174,6 +174,7 @@ module redgum_iotlb_tb;
   string test_name = "smoke";
   int seed = 1;
   longint cycle = 0;
+  realtime core_rise_ns = 0.0;
   longint hclk_cycle = 0;
   int max_errors = 10;
   bit finished = 1'b0;
@@ -413,6 +414,7 @@ module redgum_iotlb_tb;
 
   task automatic core_edge();
     cycle++;
+    core_rise_ns = $realtime;
     model.cycle = cycle;
 
     // The first reset is judged from its second edge, so a netlist can start from any state.
