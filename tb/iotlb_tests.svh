@@ -3569,6 +3569,85 @@
                      stream_va[0][47:12], model.log[id].pa, PASID_EDGE));
   endtask
 
+  // repoint_under_range: a range of a PASID whose context is given to another PASID meanwhile
+
+  // A range of P waits behind three sweeps of Q. Its context is swept, found clean and given to R
+  // before the range runs, and R's engines hold translations inside the range. The range covers
+  // nothing of R, so it must complete within its progress bound while they are held.
+  task automatic test_repoint_under_range();
+    localparam int ENTRY_P = 4;
+    localparam int ENTRY_Q = 5;
+    localparam bit [19:0] PASID_P = 20'h0_4404;
+    localparam bit [19:0] PASID_Q = 20'h0_5505;
+    localparam bit [19:0] PASID_R = 20'h0_6606;
+    localparam bit [35:0] RANGE_FIRST = 36'h0_00AB_C000;
+    int sweeps[$];
+    int range;
+    int wide;
+    int ids[$];
+    bit [31:0] data;
+    bit error;
+    longint bound_end;
+    longint deadline;
+    start_run();
+    fill_latency = 4;
+
+    note("P and Q loaded, P disabled, then P's sweep, three sweeps of Q and a range of P");
+    load_pasid(ENTRY_P, PASID_P);
+    load_pasid(ENTRY_Q, PASID_Q);
+    dir_set(ENTRY_P, dir_word(PASID_P, 1'b1, 1'b0));
+    wide = invalidate(1'b0, PASID_P, '0, '0, 1);
+    for (int i = 0; i < 3; i++)
+      sweeps.push_back(invalidate(1'b0, PASID_Q, '0, '0, 10 + i));
+    range = invalidate(1'b1, PASID_P, RANGE_FIRST, 10'd255, 2);
+
+    note("repoint P's context to R once P's sweep has left it clean");
+    wait_complete(wide, 1000);
+    data = '0;
+    for (int i = 0; i < 20 && !data[DIR_CLEAN]; i++) begin
+      ahb_read(REG_DIR + 32'(4 * ENTRY_P), data, error);
+      if (error)
+        fail($sformatf("DIR[%0d] read answered ERROR", ENTRY_P));
+    end
+    if (!data[DIR_CLEAN])
+      abort_run($sformatf("DIR[%0d] never read CLEAN after the sweep of its disabled PASID", ENTRY_P));
+    dir_check(ENTRY_P);
+    dir_set(ENTRY_P, dir_word(PASID_R, 1'b1, 1'b0));
+    dir_set(ENTRY_P, dir_word(PASID_R, 1'b1, 1'b1));
+
+    note("R's engines take eight pages inside the range and hold them");
+    for (int i = 0; i < 8; i++)
+      ids.push_back(submit(i % PORTS, PASID_R, {RANGE_FIRST + 36'(32 * i + i % 4), 12'h000}, 1'b0, EXPECT_MISS,
+                           120 + i, HOLD_MANUAL));
+
+    // find the progress bound, extended by the four sweeps ahead of the range
+    wait_complete(sweeps[2], 3000);
+    bound_end = inv_accept_cycle[range] + longint'(completion_bound(1'b1, 1'b1, RANGE_FIRST, 256, 1'b0))
+                + 4 * longint'(completion_bound(1'b1, 1'b0, '0, 0, 1'b0));
+    deadline = bound_end > inv_done_cycle[sweeps[2]] - 1 ? bound_end : inv_done_cycle[sweeps[2]] - 1;
+    deadline += PROGRESS_SLACK;
+    while (cycle <= deadline + 1 && !completed(range))
+      wait_core(1);
+    note($sformatf("PASID %05h holds %0d translations at cycle %0d", PASID_R, held_count(), cycle));
+    if (held_count() == 0)
+      fail("bench: no translation of the new PASID was held at the range's progress bound");
+    if (!completed(range))
+      fail($sformatf("range of PASID %05h (id 02) still outstanding at cycle %0d, past its progress bound at cycle %0d, while only PASID %05h holds translations in its former context",
+                     PASID_P, cycle, deadline, PASID_R));
+    else if (inv_done_cycle[range] - 1 > deadline)
+      fail($sformatf("range of PASID %05h (id 02) completed at cycle %0d, past its progress bound at cycle %0d",
+                     PASID_P, inv_done_cycle[range] - 1, deadline));
+    else
+      note($sformatf("range completed at cycle %0d, bound %0d", inv_done_cycle[range] - 1, deadline));
+
+    // hold R's translations a while longer, then let everything go
+    wait_core(500);
+    foreach (ids[i])
+      retire_request(ids[i]);
+    wait_complete(range, 1000);
+    drain();
+  endtask
+
   // Settings that tests change, as every test starts with them
   task automatic default_settings();
     hold_min = 2;
@@ -3602,6 +3681,7 @@
       "active_misses": test_active_misses();
       "probe_end": test_probe_end();
       "enable_at_completion": test_enable_at_completion();
+      "repoint_under_range": test_repoint_under_range();
       default: abort_run($sformatf("unknown test %s", name));
     endcase
   endtask
