@@ -62,7 +62,7 @@
       "+test=sweep",
       "+test=virus",
       "+test=invalidate",
-      "+test=directory",
+      "+test=directory,enable_at_completion,repoint_under_range",
       "+test=resets",
       "+test=errors",
       "+test=random +seed=1",
