@@ -6,9 +6,10 @@ fault that a reviewer could show with a concrete case is listed below with its
 severity, the fix now in the specification (or the reason for none), and the
 test or run that covers it. A second review of the plan added six cases
 (S1 to S6), two more cases were found while the interface was written
-(D1 and D2), the first routed runs added four (R13 to R16), and the review of
-the signed-off run r20 added six (H1 to H6). Bench runs are named by their plusargs, and "protocol model" means the
-Murphi models of the invalidation protocol.
+(D1 and D2), the first routed runs added four (R13 to R16), the review of the
+signed-off run r20 added six (H1 to H6), and two defects were found in the
+frozen RTL (F1 and F2). Bench runs are named by their plusargs, and
+"protocol model" means the Murphi models of the invalidation protocol.
 
 First review
 ------------
@@ -382,3 +383,43 @@ listed with its fix and what covers it.
      - The stage ``eco_report`` reads the finished route one corner and one
        mode per session.
      - The flow's and sign-off's figures side by side in run r22's record
+
+Defects found in the frozen RTL
+-------------------------------
+
+Two defects of the frozen RTL broke interface rules under legal input. Both
+were fixed at their cause, and each has a test in the directory run that
+failed on the old RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - An enable of a disabled entry took effect exactly at the completion
+       edge of a PASID-wide invalidation. The sequencer decided the clean
+       mark from ENABLE before that edge, and the directory set CLEAN one
+       edge later over the enable's clear. The entry could then take another
+       PASID, which hit on the old PASID's cached translation.
+     - Serious
+     - The directory skips the clean mark on an entry whose ENABLE is 1.
+     - ``+test=directory,enable_at_completion,repoint_under_range``
+       (enable_at_completion: the completion on every edge of the enable's
+       data phase)
+   * - F2
+     - An invalidation kept the context ID found at acceptance. After the
+       context was re-pointed to another PASID, it counted that PASID's
+       translations and waited for them without limit, and every later
+       invalidation waited too. Its clean mark would also have landed on the
+       new PASID's entry.
+     - Serious
+     - The directory reports each taken write that changes an entry's PASID
+       or clears its VALID. The sequencer replaces that context with ID 127,
+       which nothing holds, wherever an outstanding invalidation keeps it.
+     - The same run (repoint_under_range: a range of the old PASID completes
+       within its progress bound while the new PASID holds translations)
