@@ -1,17 +1,21 @@
-r22: release 1.1 from an empty build folder (under way)
-=======================================================
+r22: release 1.1 from an empty build folder (stopped before sign-off)
+=====================================================================
 
 Commit 56b3543, ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
 folder at 8 threads, started at 06:28 on a machine of the project's kind.
 The build folder was a new one under ``/var/cache``. The run was stopped at the
 end of its first session, 5 minutes into the sign-off command, after every
-flow stage to ``gds``, and continues from the
-stage cache with the same stage inputs; the record will say so.
+flow stage to ``gds``. It was not continued: the machine was replaced before
+the next session and the build folder went with it, and two defects of the
+frozen RTL (F1 and F2 in the review table) were fixed first. Sign-off,
+``--release``, the views and the own checks never ran on r22's database, so
+release 1.1 is not signed off. Run r23 rebuilt the fixed RTL from an empty
+build folder with the same flow.
 
 Every stage up to ``global_route`` repeated run r14 (setup +20.16 ps and
 hold +3.92 ps estimated at global routing, overflow 0).
 
-Stages so far (``make check-memory``, GNU time, peak resident memory of the
+Stages (``make check-memory``, GNU time, peak resident memory of the
 stage's largest process):
 
 .. list-table::
@@ -102,4 +106,4 @@ their first 40 minutes.
 
 The sign-off command had passed its first nine groups (lock, size,
 structure, design, placement, grid, bench, crossings, coverage) when it was
-stopped; that is no verdict, and it runs again whole.
+stopped; that is no verdict.
