@@ -5,6 +5,8 @@ set slvt_limit_pct 25
 
 # Floorplan
 set utilization 0.54
+set frozen_core_sites 3312
+set frozen_core_rows 1001
 set aspect 1.5
 set core_margin 2.16
 set bank_channel 15.0
@@ -64,6 +66,7 @@ set macro_root_buffer BUFx16f_ASAP7_75t_SL
 set macro_leaf_buffer BUFx6f_ASAP7_75t_SL
 set gate_loads 12
 set gate_span 20.0
+set gate_single_span 8.0
 
 # Routing
 # M2 and M3 carry most of the pin access, so global routing keeps more of their tracks free.

@@ -101,7 +101,16 @@ foreach inst [$block getInsts] {
         }
         set x [expr {$sum_x / [llength $part]}]
         set y [expr {$sum_y / [llength $part]}]
+
+        # Size the copy by its loads and their spread
+        # An ICGx1 on two registers up to 20 um apart gave 46 to 60 ps of clock slew at TT, against a limit of 60 ps.
+        set xs [lsort -integer [lmap sink $part {lindex $sink 1}]]
+        set ys [lsort -integer [lmap sink $part {lindex $sink 2}]]
+        set spread [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
         set loads [llength $part]
+        if {$loads <= 2 && $spread > $::gate_single_span * $::dbu} {
+            set loads 3
+        }
         set master [$db findMaster [expr {$loads > 8 ? "ICGx4_ASAP7_75t_SL" : ($loads > 5 ? "ICGx3_ASAP7_75t_SL" : ($loads > 2 ? "ICGx2_ASAP7_75t_SL" : "ICGx1_ASAP7_75t_SL"))}]]
         if {$part_index == 0} {
             $inst swapMaster $master

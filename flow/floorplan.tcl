@@ -25,15 +25,14 @@ foreach inst [$block getInsts] {
 }
 
 # Size the die at 3:2, long edges west and east
-# The core is what the utilization sizes, and the die keeps exactly 1.5 times its width in height.
+# The core keeps the size that 54% utilization gave the RTL at freeze (3,312 sites by 1,001 rows), since the
+# outline is fixed from then on. The die keeps exactly 1.5 times its width in height.
 set site_width 0.054
 set row_height 0.27
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {(-$core_margin + sqrt($core_margin * $core_margin + 4 * $aspect * $core_target)) / (2 * $aspect)}]
-set core_width [expr {round($core_width / (2 * $site_width)) * 2 * $site_width}]
+set core_width [expr {$frozen_core_sites * $site_width}]
+set core_height [expr {$frozen_core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$aspect * $die_width}]
-set core_height [expr {round(($core_target / $core_width) / $row_height) * $row_height}]
 set bottom_margin [expr {round(($die_height - $core_height) / 2 / $row_height) * $row_height}]
 set core_x0 $core_margin
 set core_y0 $bottom_margin
