@@ -345,8 +345,8 @@ listed with its fix and what covers it.
        do not move it. The flow routes in windows of 14 routing cells
        instead of 7 (``flow/router.tcl``), every stage runs under GNU time,
        and ``check-memory`` fails a stage over 36 GiB.
-     - Run r21's comparison of first passes, and the per-stage peaks of the
-       release run r22 from an empty build folder
+     - Run r21's comparison of first passes, and the per-stage peaks of
+       runs r22 and r23 from an empty build folder (highest 26.08 GiB)
    * - H2
      - ``make views`` wrote no switching activity, and the IR maps at 1.25
        times load existed only as pictures.
@@ -354,7 +354,7 @@ listed with its fix and what covers it.
      - ``make views`` writes the virus window's activity on the final netlist
        (SAIF) and OpenROAD's own static IR drop map at 1.25 times load for
        VDD and VSS (CSV), and reads both back.
-     - The read-back of ``make views`` in run r22, and the cases
+     - The read-back of ``make views`` in run r23, and the cases
        ``activity_truncated`` and ``ir_missing_column``
    * - H3
      - ``eco_drc`` read a missing router report as zero violations.
@@ -375,14 +375,15 @@ listed with its fix and what covers it.
      - Serious
      - Release 1.1 is named on the commit whose own ``make signoff`` from an
        empty build folder ends SIGNOFF PASS.
-     - Run r22
+     - Not yet covered: run r22 (release 1.1) stopped before its sign-off,
+       and run r23 ends SIGNOFF FAIL
    * - H6
      - With SS and FF loaded in one session the flow read hold at FF
        -1.29 ps, where sign-off, one corner at a time, read +1.3 ps.
      - Minor
      - The stage ``eco_report`` reads the finished route one corner and one
        mode per session.
-     - The flow's and sign-off's figures side by side in run r22's record
+     - The flow's and sign-off's figures side by side in run r23's record
 
 Defects found in the frozen RTL
 -------------------------------

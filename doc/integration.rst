@@ -13,7 +13,13 @@ The outline was fixed at RTL freeze, with a die of 183.168 x 274.752 um
 around a core of 178.848 x 270.270 um. Pin positions, clock figures and the
 views described below come from the routed database of run r20, on which the
 sign-off command ends SIGNOFF PASS and every check of the project's own
-passes. The margins that are thin are listed at the end.
+passes. The margins that are thin are listed at the end. Run r20's RTL
+still has two defects that were fixed later (F1 and F2 in the review
+table). The layout of the fixed RTL, run r23, is not signed off: its die is
+183.276 x 274.914 um, two clock pins read 60.057 ps of slew at TT, and its
+insertion delay at SS is 356.2 ps. Its port clock arrival means are 280.5,
+230.3 and 205.1 ps at SS, TT and FF, and its port registers stay within
+44.9 ps of them.
 
 Pins
 ----

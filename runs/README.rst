@@ -238,14 +238,37 @@ routed database.
    * - r22
      - 56b3543 (release 1.1)
      - make signoff from an empty build folder, 14-cell router windows:
-       under way (first route and ECO route 0 violations, peaks 26.4 and
-       26.9 GB; stopped at a session's end in the sign-off)
+       GDS (first route and ECO route 0 violations, peaks 26.4 and
+       26.9 GB); stopped at a session's end in the sign-off, not continued
      - 99,295
      - -90.6 / not reported (SS, OpenROAD extraction before the ECO)
      - -230.1
      - -9.2 (OpenROAD extraction before the ECO)
      - 0
-     - not run yet
+     - not run
+     - 48,337
+   * - r23
+     - f54dde6 (flow stages), 103cfbf (sign-off)
+     - make signoff from an empty build folder with the RTL fixes F1 and
+       F2: SIGNOFF FAIL on die area (50,385 um2) and clock pin slew at TT
+       (60.057 ps); every other check and own check passing
+     - 99,431
+     - +7.2 / +771.9
+     - 0
+     - +1.7 (FF)
+     - 0
+     - pass
+     - 48,415
+   * - r24
+     - 2517a82
+     - the frozen outline and the clock gate copies sized by spread, to
+       global routing
+     - 99,431
+     - +13.7 / not reported (estimate at global routing)
+     - 0
+     - +3.9 (estimate at global routing)
+     - 0
+     - not run
      - 48,337
 
 From r08 on, WNS, TNS and hold are sign-off's, with extracted parasitics at
@@ -280,12 +303,16 @@ Records: ``r01_first_placement.rst``, ``r02_clean_placement.rst``,
 ``r14_scan_out_buffer.rst``, ``r15_eco.rst``, ``r16_eco_signoff.rst``,
 ``r17_signoff_pass.rst``, ``r18_insertion_probes.rst``,
 ``r19_clock_layers.rst``, ``r20_signoff_pass.rst``,
-``r21_router_memory.rst`` and ``r22_release.rst`` (under way).
+``r21_router_memory.rst``, ``r22_release.rst`` and ``r23_fixed_rtl.rst``
+(with r24).
 
 Release 1.0 is 860a358 (run r13), which was not signed off (SIGNOFF OPEN,
 release run SIGNOFF FAIL). Release 1.1 is 56b3543, whose run r22 from an
-empty build folder is under way: it was stopped at the end of a session in
-its sign-off and continues from the stage cache with the same inputs.
+empty build folder was stopped in its sign-off at the end of a session and
+not continued, so it is not signed off either.
+
+CI from an empty clone of 103cfbf passed in 957 s, beside run r23's
+detailed route.
 
 CI from an empty clone of 56b3543 passed in 1,043 s, beside the first
 stages of run r22 and r21's last trial.

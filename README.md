@@ -8,113 +8,116 @@ tracks every translation that a DMA engine still holds, and completes the
 host's invalidations in arrival order once nothing they cover is in use. It is
 implemented flat in ASAP7 at 900 MHz, with 12 SRAM macros.
 
-Release 1.1 is commit 56b3543. Its flow routes in windows of 14 routing
-cells, which keeps every stage within 36 GiB of the machine's 48 GiB (run
-r21), and its `make signoff SIGNOFF_FLAGS=--record` from an empty build
-folder (run r22) has passed both of its whole-die routes with no violation,
-at peaks of 26.4 GB (first route) and 26.9 GB (the ECO's route), and stopped
-at the end of a session after the last flow stage, in its sign-off. It continues
-from the stage cache with the same stage inputs. Release 1.1 is not signed
-off until that run ends SIGNOFF PASS. The figures below are those of run r20 (feafa77), which
-ended SIGNOFF PASS with every own check on a database put together stage by
-stage; its routes peaked at 47 to 48 GB and a rebuild of it from an empty
-build folder was killed for memory, so r20 cannot be repeated on this
-machine. Its thinnest margins are the `clk_core` insertion delay (348.2 ps
-at SS against 350 ps) and hold at FF (+1.3 ps).
+The design is not signed off. Its latest layout, run r23, is the RTL with
+two defects fixed (review items F1 and F2: CLEAN set over an enable at the
+completion edge, and an invalidation held up by a re-pointed context),
+rebuilt from an empty build folder. Sign-off ends SIGNOFF FAIL on two items
+only: the die is 59 um2 over the outline fixed at RTL freeze (50,385 um2
+against 50,326 um2), and two clock pins read 60.057 ps of slew at TT
+against 60 ps. Of the own checks, the `clk_core` insertion delay at SS is
+356.2 ps against 350 ps. The flow at 2517a82 fixes the causes of the first
+two and estimates the third 14.5 ps lower; it has been run to global
+routing only (run r24), so no miss is shown closed. Every other sign-off
+check and every other own check passes on r23.
 
-<img src="runs/r20/routed.png" alt="Routed layout, run r20" width="300">
+<img src="runs/r23/routed.png" alt="Routed layout, run r23" width="300">
 
-The picture is the routed block of run r20. The west band holds the four
+The picture is the routed block of run r23. The west band holds the four
 port slices with their descriptor macros, the two rows of bank macros face
 their bank channels, and the central channel runs west to east between the
 rows.
 
 ## Targets and measured results
 
-Figures are sign-off's, from `make signoff SIGNOFF_FLAGS=--record` at commit
-feafa77 (run r20) with extracted parasitics, unless the row names the
-project's own check. Its routed database comes from the detailed route of
-run r14 (b70f5a6), the ECO route and threshold-voltage swaps of run r19
-(74e707d) and the route of one marked net in r20 (feafa77); every stage's
-inputs have the same content at feafa77.
+Figures are sign-off's, from run r23: `make gds` from an empty build folder
+at f54dde6, then `make signoff SIGNOFF_FLAGS=--record` at 103cfbf, whose
+flow stages have the same inputs, with extracted parasitics, unless the row
+names the project's own check.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| translation hit latency | 8 cycles at most | 7 cycles | r20, feafa77 (bench) |
-| throughput, four ports on distinct banks | 4,000 per 1,000 cycles | 4,000 | r20, feafa77 (bench) |
-| sustained throughput, uniform traffic, 2% misses, 100-cycle fills | 2,500 per 1,000 cycles at least | 2,920 | r20, feafa77 (bench) |
-| PASID-wide sweep, invalidation to completion | 264 cycles at most | 263 | r20, feafa77 (bench) |
-| mutants caught, all / control | 85% / 70% | 96.7% / 95% (29 of 30, 19 of 20), from design.json's own runs | r20, feafa77 |
-| RTL line and branch coverage over all runs | 90% each | 100% / 100% (one written exclusion) | r20, feafa77 |
-| size | about 100,000 cells (planned 50,000, corrected, see the specification) | 99,295 cells at synthesis; 118,157 routed, plus 176,615 decaps and fillers | r20, feafa77 |
-| die area, outline at RTL freeze | 50,326 um2 at most | die 183.168 x 274.752 um (50,326 um2), core 48,337 um2 | r20, feafa77 |
-| SLVT share | 25% of cells at most | 10.3% routed (own check) | r20, feafa77 |
-| setup WNS, func, SS / TT / FF | 0 or better | +5.2 / +166.7 / +189.6 ps, TNS 0 | r20, feafa77 |
-| setup WNS, shift, SS / TT / FF | 0 or better | +786.1 / +891.8 / +950.7 ps | r20, feafa77 |
-| hold WNS, both modes, SS / TT / FF | 0 or better | +25.6 / +11.0 / +1.3 ps, TNS 0 | r20, feafa77 |
-| signal slew | 320 ps at most | 0 pins over; worst 275 ps at SS, 263 ps at TT, 272 ps at FF | r20, feafa77 |
-| global route overflow | 0 | 0 (the ECO's whole global route, with the tree's inner nets on M6 and M7) | r19, 74e707d (repeated on r19's ECO placement) |
-| router violations, open nets, DRC, LVS | 0, 0, pass, pass | 0, 0 of 112,102, pass, pass | r20, feafa77 |
-| detailed route time and peak memory, 8 threads | every stage within 36 GiB | in 14-cell windows the first route's stage 6,565 s and 26.4 GB, the ECO's route of every net 6,701 s and 26.9 GB (r22, under way); in 7-cell windows 1 h 44 min and 48.07 GB (r14), the ECO's route of every net 1 h 38 min and 47.45 GB (r19) | r22 56b3543, r14 b70f5a6, r19 74e707d |
-| clk_core insertion delay, SS / FF, BUFx2 driver | 350 ps at most | 348.2 / 259.2 ps (own check) | r20, feafa77 |
-| hold into the macros' inputs at FF, setup from their outputs at SS (what the macro clock lead serves) | 0 or better | +42.3 ps / +87.4 ps (own check); the lead itself is 48.8 ps at FF (planned 45 ps) and 66.3 ps at SS | r20, feafa77 |
-| clk_core port skew, SS / TT / FF | 55.6 ps at most | 32.5 / 28.1 / 27.6 ps | r20, feafa77 |
-| clock pin slew, TT | 60 ps at most | 56.0 ps | r20, feafa77 |
-| static IR drop at the power-virus load, VDD / VSS | 2.4% at most | 1.16% / 1.21% | r20, feafa77 |
-| static IR drop at 1.25 times power-virus load | 3% at most | 1.45% / 1.51% (own check) | r20, feafa77 |
+| translation hit latency | 8 cycles at most | 7 cycles | r23, 103cfbf (bench) |
+| throughput, four ports on distinct banks | 4,000 per 1,000 cycles | 4,000 | r23, 103cfbf (bench) |
+| sustained throughput, uniform traffic, 2% misses, 100-cycle fills | 2,500 per 1,000 cycles at least | 2,920 | r23, 103cfbf (bench) |
+| PASID-wide sweep, invalidation to completion | 264 cycles at most | 263 | r23, 103cfbf (bench) |
+| mutants caught, all / control | 85% / 70% | 96.7% / 95% (29 of 30, 19 of 20), from design.json's own runs | r23, 103cfbf |
+| RTL line and branch coverage over all runs | 90% each | 100% / 100% (one written exclusion) | r23, 103cfbf |
+| size | about 100,000 cells (planned 50,000, corrected, see the specification) | 99,431 cells at synthesis; 118,669 routed, plus 175,490 decaps and fillers | r23, 103cfbf |
+| die area, outline at RTL freeze | 50,326 um2 at most | **missed**: die 183.276 x 274.914 um (50,385 um2), core 48,415 um2; the floorplan at 2517a82 gives 183.168 x 274.752 um (50,326 um2) again (r24, to global routing) | r23, 103cfbf; r24, 2517a82 |
+| SLVT share | 25% of cells at most | 10.2% routed (own check) | r23, 103cfbf |
+| setup WNS, func, SS / TT / FF | 0 or better | +7.2 / +168.4 / +189.9 ps, TNS 0 | r23, 103cfbf |
+| setup WNS, shift, SS / TT / FF | 0 or better | +771.9 / +882.8 / +943.9 ps | r23, 103cfbf |
+| hold WNS, both modes, SS / TT / FF | 0 or better | +32.3 / +15.4 / +1.7 ps, TNS 0 | r23, 103cfbf |
+| signal slew | 320 ps at most | 0 pins over; worst 299.1 ps at SS, 275.1 ps at TT, 287.6 ps at FF | r23, 103cfbf |
+| global route overflow | 0 | 0 | r23, f54dde6 |
+| router violations, open nets, DRC, LVS | 0, 0, pass, pass | 0, 0 of 112,609, pass, pass | r23, 103cfbf |
+| stage peak memory, 8 threads | every stage within 36 GiB | highest 26.7 GB (the first route, 4,951 s; the ECO's route of every net 5,288 s at 26.7 GB) | r23, f54dde6 |
+| clk_core insertion delay, SS / FF, BUFx2 driver | 350 ps at most | **missed**: 356.2 ps at SS (latest `directory.entry_pasid[451]`), 271.4 ps at FF (own check) | r23, 103cfbf |
+| hold into the macros' inputs at FF, setup from their outputs at SS (what the macro clock lead serves) | 0 or better | +42.7 ps / +65.5 ps (own check); the lead itself is 42.8 ps at FF (planned 45 ps) and 71.1 ps at SS (own check) | r23, 103cfbf |
+| clk_core port skew, SS / TT / FF | 55.6 ps at most | 44.9 / 35.6 / 31.3 ps | r23, 103cfbf |
+| clock pin slew, TT | 60 ps at most | **missed**: 60.057 ps at 2 of 18,004 clock pins, both behind one ICGx1 copy of a clock gate | r23, 103cfbf |
+| static IR drop at the power-virus load, VDD / VSS | 2.4% at most | 1.22% / 1.21% | r23, 103cfbf |
+| static IR drop at 1.25 times power-virus load | 3% at most | 1.52% / 1.52% (own check) | r23, 103cfbf |
 | power grid | (design) | M5 0.12 um straps in pairs at 2.7 um pitch, M6 0.288 um at 5.4 um, M7 0.544 um at 5.4 um, M8 and M9 2.0 um at 6.25 um under the bumps | r10, 492e5c9 (unchanged since) |
-| power at TT, virus window / whole virus run / sustained workload | reported | 139.87 / 118.36 / 111.52 mW, of which macros 78.6 / 78.4 / 78.4 mW (the specification's 38.0 mW plus their own Liberty power) | r20, feafa77 |
-| scan chains | 16 in clk_core, 1 in hclk | 16 of 1,117 to 1,120 flops and 1 of 70; shift simulation passes on the final netlist (own check) | r20, feafa77 |
+| power at TT, virus window / whole virus run / sustained workload | reported | 140.17 / 118.43 / 111.54 mW, of which macros 78.6 / 78.4 / 78.4 mW (the specification's 38.0 mW plus their own Liberty power) | r23, 103cfbf |
+| scan chains | 16 in clk_core, 1 in hclk | 16 of 1,118 to 1,122 flops and 1 of 70; shift simulation passes on the final netlist (own check) | r23, 103cfbf |
 
 ## What is closed and what is open
 
 The specification, the interface, the review table and the protocol models
-are complete. The RTL of every unit is at full size and frozen at 108d371.
-The testbench's twelve runs pass on the RTL, the synthesized netlist and the
-final netlist with the four bench goals met. Mutants are above their bars
-and line and branch coverage is full, both from design.json's own runs and
-both in CI. The flow runs from synthesis through scan stitching, clock tree,
-repair and routing, the ECO on the routed database (repair on the extracted
-wires, a whole route, then threshold-voltage swaps for setup and hold that
-keep every wire) to the final database, GDS and the hand-off views, which
-`make views` reads back. Every sign-off check passes on r20, at release
-bars too, and so do the project's own scan shift, four-state reset,
-insertion delay, SLVT and IR checks and the wire check of `make eco_vt`,
-each shown failing once on a bad input. The marker list of `make eco_drc` was
-shown failing on a bad input too; its own check that no other net lost its
-wire has not been seen failing. The design is flat, so flat timing across a hierarchy does not
-apply. r20's database was built stage by stage (runs r10, r14, r19 and
-r20), each stage from inputs whose content is that of feafa77. A rebuild of
-every stage from an empty build folder at 76b043d was killed by the
-out-of-memory killer in the ECO's route at 49.0 GB.
+are complete. The RTL of every unit is at full size; it was frozen at
+108d371, and f54dde6 fixes two defects that broke interface rules under
+legal input (F1 and F2 in the review table), each with a test in the
+directory run that failed before the fix. The testbench's twelve runs pass
+on the RTL, the synthesized netlist and the final netlist with the four
+bench goals met. Mutants are above their bars and line and branch coverage
+is full, both from design.json's own runs and both in CI. The flow runs
+from synthesis through scan stitching, clock tree, repair and routing, the
+ECO on the routed database (repair on the extracted wires, a whole route,
+then threshold-voltage swaps for setup and hold that keep every wire) to
+the final database, GDS and the hand-off views, which `make views` reads
+back. Every stage of r23 stayed under 36 GiB. The design is flat, so flat
+timing across a hierarchy does not apply.
 
-Open: release 1.1's rebuild from an empty build folder (run r22, commit
-56b3543) has passed every flow stage to the GDS and was stopped in its
-sign-off at the end of a session; its sign-off, `signoff run --release`, the views
-and the own checks on its database have not run yet. What is thin or was found on the way:
-- Insertion delay passes by 1.8 ps at SS (348.2 ps against 350 ps). Three
-  attempts moved the tree's root and entry (r09 to r11); the fourth, which
-  closed it, routes the tree's inner nets on M6 and M7 in the ECO's route
-  (348.2 ps in r19 and r20, against 380.4 ps in r17 on M4 and M5). The
-  routed figure came out 4.9 ps above the global route's estimate, where
-  r17's came 14 ps below it.
-- Hold at FF passes by 1.3 ps, on a scan input whose capturing register took
-  an LVT flavour in the ECO. The flow's own reading after the swaps, with
-  SS and FF loaded in one session, gave -1.29 ps at another endpoint
-  (`dir_search_pasid[18]`), where sign-off, one corner at a time, reads at
-  least +1.3 ps; sign-off's figure is the one that counts, but the two
-  readings differ by a few ps at FF.
-- The detailed router ended r19's route with no violation, yet sign-off's
-  decks marked one M2 corner spacing between a net's own via and pin. The
-  stage `eco_drc` routes such a net again from a listed marker; it does not
-  find markers by itself, and the drc deck runs on a sample of the die's
-  windows (107 of 532), so a marker outside the sample would go unseen.
+Open, with rows in `signoff/pending`:
+- Die area, 50,385 um2 against 50,326 um2. The floorplan sized the core
+  from the synthesized area, so the cells that the RTL fixes added widened
+  it. From 2517a82 the core keeps its frozen size of 3,312 sites by
+  1,001 rows; run r24 shows the outline back at 50,326 um2, at 54.08%
+  utilization, to global routing.
+- Clock pin slew at TT, 60.057 ps against 60 ps at two registers behind one
+  ICGx1 copy of a clock gate. The tree sized each copy by its load count
+  alone; from 2517a82 a copy whose registers lie more than 8 um apart
+  gets at least an ICGx2.
+- Insertion delay at SS (own check), 356.2 ps against 350 ps, 8.0 ps later
+  than r20's 348.2 ps. On the placed database of global routing the check
+  estimates 373.2 ps for r23 and 358.7 ps with the larger clock gate copies
+  of 2517a82 (r24); r23's route came 17.0 ps under its estimate.
+- None of the fixes has been through a whole run, and `signoff run
+  --release` has not been run on r23, since sign-off fails.
+
+What is thin or was found on the way:
+- Hold at FF passes by 1.7 ps, on the scan input of
+  `miss_table.entry[21].payload[81]`. The flow's own reading in shift mode
+  gives -6.4 ps at FF on three retire slot inputs, because it takes its port
+  budgets from another reference register than sign-off; sign-off reads no
+  miss there.
+- The detailed router's own check and sign-off's decks agree on r23 (no
+  marker), but the drc deck runs on a sample of the die's windows (107 of
+  532), so a marker outside the sample would go unseen. `eco_drc` routes a
+  net again only from a listed marker.
 - Two mutants survive, 11 and 93. Neither changes anything that a legal
   input can show, as the specification argues under "Mutants that survive".
+- The new tests do not check that a re-pointed context's old invalidation
+  sets no flag of the entry.
 
-The records of runs r10 and r12 to r20 give the path to this state: the ECO
-stages left 26 nets open in r12 and 22 in r16 before r17 kept every wire,
-and r19 and r20 closed the insertion delay.
+Releases: release 1.0 is 860a358 (run r13) and release 1.1 is 56b3543
+(run r22); neither is signed off. Run r20 (feafa77) ended SIGNOFF PASS with
+every own check on a database put together stage by stage, with the RTL
+before the fixes F1 and F2. `tests/eco_drc/run.sh` checks the marker test of
+`make eco_drc` on run r19's database (74e707d), and the trial scripts in
+`runs/r21/` run on run r14's global route (76b043d); neither is part of the
+build or CI.
 
 ## Building
 
@@ -142,9 +145,10 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs Debian's
 
 Every stage runs under GNU time, which keeps its time and peak memory in its
 build folder. The detailed router runs at 8 threads in windows of 14 routing
-cells (`flow/router.tcl`, through the router's step mode), which held its
-first route to 26.4 GB where the router's own 7-cell windows took 48 GB (run
-r21). Build products go to `build/`, which is never committed.
+cells (`flow/router.tcl`, through the router's step mode), which held both
+whole-die routes of run r23 to 26.7 GB where the router's own 7-cell windows
+took 48 GB (runs r14 and r21). Build products go to `build/`, which is never
+committed.
 
 ## Documents
 
@@ -154,4 +158,5 @@ r21). Build products go to `build/`, which is never committed.
 - `doc/design_review.rst`: review findings with their fixes and covering tests
 - `doc/integration.rst`: notes for chip integration
 - `runs/`: the table of runs and a record of each run that decided something;
-  `runs/r20_signoff_pass.rst` is the run of record
+  `runs/r23_fixed_rtl.rst` is the latest whole run, and
+  `runs/r20_signoff_pass.rst` the last that ended SIGNOFF PASS
