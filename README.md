@@ -51,7 +51,7 @@ names the project's own check.
 | signal slew | 320 ps at most | 0 pins over; worst 299.1 ps at SS, 275.1 ps at TT, 287.6 ps at FF | r23, 103cfbf |
 | global route overflow | 0 | 0 | r23, f54dde6 |
 | router violations, open nets, DRC, LVS | 0, 0, pass, pass | 0, 0 of 112,609, pass, pass | r23, 103cfbf |
-| stage peak memory, 8 threads | every stage within 36 GiB | highest 26.7 GB (the first route, 4,951 s; the ECO's route of every net 5,288 s at 26.7 GB) | r23, f54dde6 |
+| stage peak memory, 8 threads | every stage within 36 GiB | highest 26.08 GiB (the first route: 4,951 s, 26,705 MB; the ECO's route of every net: 5,288 s, 26,689 MB; MB as GNU time counts them, in KiB / 1024) | r23, f54dde6 |
 | clk_core insertion delay, SS / FF, BUFx2 driver | 350 ps at most | **missed**: 356.2 ps at SS (latest `directory.entry_pasid[451]`), 271.4 ps at FF (own check) | r23, 103cfbf |
 | hold into the macros' inputs at FF, setup from their outputs at SS (what the macro clock lead serves) | 0 or better | +42.7 ps / +65.5 ps (own check); the lead itself is 42.8 ps at FF (planned 45 ps) and 71.1 ps at SS (own check) | r23, 103cfbf |
 | clk_core port skew, SS / TT / FF | 55.6 ps at most | 44.9 / 35.6 / 31.3 ps | r23, 103cfbf |
@@ -146,7 +146,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs Debian's
 Every stage runs under GNU time, which keeps its time and peak memory in its
 build folder. The detailed router runs at 8 threads in windows of 14 routing
 cells (`flow/router.tcl`, through the router's step mode), which held both
-whole-die routes of run r23 to 26.7 GB where the router's own 7-cell windows
+whole-die routes of run r23 to 26.1 GiB where the router's own 7-cell windows
 took 48 GB (runs r14 and r21). Build products go to `build/`, which is never
 committed.
 
