@@ -312,7 +312,8 @@ empty build folder was stopped in its sign-off at the end of a session and
 not continued, so it is not signed off either.
 
 CI from an empty clone of 103cfbf passed in 957 s, beside run r23's
-detailed route.
+detailed route, and from an empty clone of 70f6f42 (with the frozen outline
+and clock gate sizing of 2517a82) in 812 s.
 
 CI from an empty clone of 56b3543 passed in 1,043 s, beside the first
 stages of run r22 and r21's last trial.
