@@ -206,8 +206,8 @@ Second review
      - Serious
      - A pending-descriptor register a port, loaded when the fill is taken,
        compared by scans and invalidations and written in the port's
-       reserved empty cycle. No second fill for the port is taken before
-       then.
+       reserved empty cycle. A second fill for the port waits in the fill
+       input register until then.
      - ``+test=invalidate``
    * - S6
      - A counted miss gets a fault fill. Whether the fault allocates a

@@ -396,8 +396,8 @@ A second review worked six cases through the plan. Each now has a rule above.
      - A fill taken while its port hit every cycle needed the descriptor
        macro's only write port in the same cycle as a hit.
      - The fill's descriptor waits in a pending register that scans compare,
-       and is written in the port's reserved empty cycle. No second fill for
-       the port is taken before then.
+       and is written in the port's reserved empty cycle. A second fill for
+       the port waits in the fill input register until then.
    * - S6
      - Nothing released the slot or the count after a fault answer.
      - A fault answer allocates no descriptor and is never retired. A
