@@ -67,6 +67,8 @@ set macro_leaf_buffer BUFx6f_ASAP7_75t_SL
 set gate_loads 12
 set gate_span 20.0
 set gate_single_span 8.0
+# A clk_core tree branch longer than this (um, Manhattan) gets a repeater half way (flow/cts.tcl)
+set clock_repeater_reach 90.0
 
 # Routing
 # M2 and M3 carry most of the pin access, so global routing keeps more of their tracks free.

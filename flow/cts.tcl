@@ -290,6 +290,72 @@ dict for {group members} $groups {
     puts "cts: macro branch $group, $count clock pins on [dict size $by_macro] macros"
 }
 
+# Repeaters on the long branches of the clk_core register tree
+# The root buffer stands beside the clk_core port on the west edge, and the tree's first level and its fourth-level
+# fans reach their loads over up to 150 um of wire, whose delay also follows how the route bends. Each load buffer of
+# a clk_core tree net that stands more than clock_repeater_reach um (Manhattan) from its driver gets its own repeater
+# half way, which drives it alone; the net that it drives gets the double-width rule below, as every net that drives
+# clock buffers does. The root's branches to the macro row buffers and to the port tree's root are among them; the
+# nets below those buffers are left as they are. The repeaters move subtrees of the tree by different amounts, so
+# they go in ahead of the legalization and of every timing repair.
+proc add_clock_repeaters {reach master_name} {
+    global block db
+    set dbu [$block getDbUnitsPerMicron]
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "clock_repeaters: no $master_name"
+    }
+    set branches {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![string match clknet_*_clk_core [$net getName]]} continue
+        set drivers {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers $iterm
+            } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $drivers] != 1} {
+            error "clock_repeaters: [$net getName] has [llength $drivers] drivers"
+        }
+        lassign [[lindex $drivers 0] getAvgXY] found x0 y0
+        if {!$found} {
+            error "clock_repeaters: no position for the driver of [$net getName]"
+        }
+        foreach load $loads {
+            lassign [$load getAvgXY] found x1 y1
+            if {!$found} {
+                error "clock_repeaters: no position for a load of [$net getName]"
+            }
+            set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+            if {$distance > $reach} {
+                lappend branches [list $net $load $x0 $y0 $x1 $y1 $distance]
+            }
+        }
+    }
+    set count 0
+    foreach branch $branches {
+        lassign $branch net load x0 y0 x1 y1 distance
+        set name clock_repeater_$count
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_output]
+        $output setSigType CLOCK
+        $load disconnect
+        $load connect $output
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $output
+        puts [format "clock_repeaters: %s on %s, %.1f um to %s" $name [$net getName] $distance [[$load getInst] getName]]
+        incr count
+    }
+    return $count
+}
+puts "cts: [add_clock_repeaters $clock_repeater_reach $clock_root_buffer] repeaters on long clk_core tree branches"
+
+
 # Give the long clock nets double width
 # Every net that drives clock buffers spans tens of microns, and its wire resistance, not its driver, set most of the insertion delay. Leaf nets keep the default rule.
 create_ndr -name clock_double -width {M4:0.048 M5:0.048 M6:0.064 M7:0.064} -spacing {M4:0.048 M5:0.048 M6:0.064 M7:0.064}

@@ -76,17 +76,20 @@ foreach port [$block getBTerms] {
     set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
     set count [expr {int(ceil($length / $repeater_step)) - 1}]
     if {$count < 1} continue
-    # Each repeater takes the port's side of the net, from the driver's end onwards.
-    set upstream $net
+    # The port keeps its own net, since the written netlist joins a net named after a port to that port: the buffer's
+    # output moves to a new net, and the last repeater drives the port's net.
+    set base [string map {[ _ ] {}} [$port getName]]
+    set driver [lindex $drivers 0]
+    set upstream [odb::dbNet_create $block ${base}_buffer_net]
+    $driver disconnect
+    $driver connect $upstream
     for {set k 1} {$k <= $count} {incr k} {
         set fraction [expr {double($k) / ($count + 1)}]
-        set name "[string map {[ _ ] {}} [$port getName]]_repeater$k"
+        set name ${base}_repeater$k
         set inst [odb::dbInst_create $block $repeater_master $name]
         $inst setLocation [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {int($y0 + $fraction * ($y1 - $y0))}]
         $inst setPlacementStatus PLACED
-        set downstream [odb::dbNet_create $block ${name}_net]
-        $port disconnect
-        $port connect $downstream
+        set downstream [expr {$k == $count ? $net : [odb::dbNet_create $block ${name}_net]}]
         [$inst findITerm A] connect $upstream
         [$inst findITerm Y] connect $downstream
         set upstream $downstream
@@ -101,81 +104,6 @@ puts "eco: $repeaters repeaters on scan-out port nets"
 repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 8
-
-# Repeaters on the long branches of the clk_core register tree
-# The root buffer stands beside the clk_core port on the west edge, and the tree's first level and its fourth-level
-# fans reach their loads over up to 150 um of wire. In run r23 two such stages set the latest register clock: the
-# root's 125 um branch to the east half took 91.7 ps at SS with a 223 ps slew at its load, and a fourth-level fan
-# took 65.7 ps over 130 um. Their wire delay also follows the route: the ECO's global route took the east branch
-# 38 um out of its way, 19 ps later than a straight route of the same net.
-# Each load buffer of a clk_core tree net that stands more than clock_repeater_reach um (Manhattan) from its driver
-# gets its own repeater half way, which drives it alone; the repeater's output net gets the tree's double-width rule,
-# as every net that drives clock buffers has. The root's branches to the macro row buffers and to the port tree's root
-# are among them; the nets below those buffers are left as they are.
-# The repeaters go in after the repair, which reads the extracted wires of the tree as routed; the ECO's whole route
-# then routes the shorter nets, and the threshold-voltage swaps after it repair on the new extraction.
-# On run r23's ECO database, with the ECO's global route as parasitics, the latest register clock at SS fell from
-# 357.0 ps (its route gave 356.2 ps) to 338.4 ps with 27 repeaters, setup WNS at SS went from +5.7 to +9.6 ps, and hold
-# WNS at FF from -4.1 to -2.8 ps, both before the swaps.
-proc add_clock_repeaters {reach master_name} {
-    global block db
-    set dbu [$block getDbUnitsPerMicron]
-    set master [$db findMaster $master_name]
-    set rule [$block findNonDefaultRule clock_double]
-    if {$master eq "NULL" || $rule eq "NULL"} {
-        error "clock_repeaters: no $master_name or no clock_double rule"
-    }
-    set branches {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || ![string match clknet_*_clk_core [$net getName]]} continue
-        set drivers {}
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend drivers $iterm
-            } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                lappend loads $iterm
-            }
-        }
-        if {[llength $drivers] != 1} {
-            error "clock_repeaters: [$net getName] has [llength $drivers] drivers"
-        }
-        lassign [[lindex $drivers 0] getAvgXY] found x0 y0
-        if {!$found} {
-            error "clock_repeaters: no position for the driver of [$net getName]"
-        }
-        foreach load $loads {
-            lassign [$load getAvgXY] found x1 y1
-            if {!$found} {
-                error "clock_repeaters: no position for a load of [$net getName]"
-            }
-            set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-            if {$distance > $reach} {
-                lappend branches [list $net $load $x0 $y0 $x1 $y1 $distance]
-            }
-        }
-    }
-    set count 0
-    foreach branch $branches {
-        lassign $branch net load x0 y0 x1 y1 distance
-        set name clock_repeater_$count
-        set inst [odb::dbInst_create $block $master $name]
-        $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-        $inst setPlacementStatus PLACED
-        set output [odb::dbNet_create $block ${name}_output]
-        $output setSigType CLOCK
-        $output setNonDefaultRule $rule
-        $load disconnect
-        $load connect $output
-        [$inst findITerm A] connect $net
-        [$inst findITerm Y] connect $output
-        puts [format "clock_repeaters: %s on %s, %.1f um to %s" $name [$net getName] $distance [[$load getInst] getName]]
-        incr count
-    }
-    return $count
-}
-set clock_repeater_reach 90.0
-puts "eco: [add_clock_repeaters $clock_repeater_reach $clock_root_buffer] repeaters on long clk_core tree branches"
 
 # Legalize only the new and resized cells
 # Every other cell is locked, so that its wires stay valid.

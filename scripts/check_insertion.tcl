@@ -1,5 +1,5 @@
 # Clock insertion delay check
-# usage: CHECK_DB=... CHECK_CORNER=ss|ff [CHECK_SPEF=...] [CHECK_EXTRA_SDC=...] openroad -exit scripts/check_insertion.tcl
+# usage: CHECK_DB=... CHECK_CORNER=ss|ff [CHECK_SPEF=... | CHECK_GLOBAL_ROUTE=1] [CHECK_EXTRA_SDC=...] openroad -exit scripts/check_insertion.tcl
 # One corner a session, so that no delay of the other corner leaks in.
 set limit_ps 350.0
 set lead_plan_ps 45.0
@@ -30,6 +30,24 @@ set_wire_rc -clock -layer M5
 if {[info exists ::env(CHECK_SPEF)]} {
     read_spef $::env(CHECK_SPEF)
     puts "insertion: parasitics from $::env(CHECK_SPEF)"
+} elseif {[info exists ::env(CHECK_GLOBAL_ROUTE)] && $::env(CHECK_GLOBAL_ROUTE)} {
+    # An estimate of the route that the ECO stage makes: every wire comes off, as the ECO takes them off, and the
+    # database is routed globally with the ECO's layers and adjustments. On run r23's ECO placement this read
+    # 357.0 ps at SS against 356.2 ps on its final route.
+    source $project/flow/config.tcl
+    source $project/flow/eco_config.tcl
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set_routing_layers -signal M2-$top_signal_layer -clock $eco_clock_layers
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 100
+    estimate_parasitics -global_routing
+    puts "insertion: parasitics estimated from a global route with the ECO's layers (an estimate, not the check)"
 } else {
     estimate_parasitics -placement
     puts "insertion: parasitics estimated from placement"
