@@ -15,11 +15,13 @@ views described below come from the routed database of run r20, on which the
 sign-off command ends SIGNOFF PASS and every check of the project's own
 passes. The margins that are thin are listed at the end. Run r20's RTL
 still has two defects that were fixed later (F1 and F2 in the review
-table). The layout of the fixed RTL, run r23, is not signed off: its die is
-183.276 x 274.914 um, two clock pins read 60.057 ps of slew at TT, and its
-insertion delay at SS is 356.2 ps. Its port clock arrival means are 280.5,
-230.3 and 205.1 ps at SS, TT and FF, and its port registers stay within
-44.9 ps of them.
+table). The layout of the fixed RTL, run r25, is not signed off: it has
+the outline above, but hold at FF is 17.8 ps short on six inputs inside
+the block, 48 scan enable pins read up to 372.7 ps of slew, its written
+netlist has a loop through the ``scan_out[2]`` repeaters, and its port
+registers stay within 64.3 ps of their mean at SS, against a limit of
+55.6 ps. Its port clock arrival means are 261.9, 210.7 and 185.1 ps at
+SS, TT and FF, and its ``clk_core`` insertion delay at SS is 337.0 ps.
 
 Pins
 ----

@@ -270,6 +270,31 @@ routed database.
      - 0
      - not run
      - 48,337
+   * - r25
+     - d9a2bfc (stages to the first route), 08061e1 (ECO stages, sign-off)
+     - make signoff from an empty build folder: the frozen outline, clock
+       gate copies sized by spread and repeaters on the long clk_core tree
+       branches in the ECO. Die, clock pin slew and insertion delay closed;
+       SIGNOFF FAIL on hold at FF (-17.8 ps), port skew at SS (64.3 ps),
+       scan enable slew (372.7 ps) and a netlist loop at scan_out[2]
+     - 99,431
+     - +6.4 / +770.5
+     - 0
+     - -17.8 (FF)
+     - 0
+     - pass
+     - 48,337
+   * - r26
+     - f1ec3ee
+     - the clock repeaters in the clock tree stage, ahead of every repair,
+       on r25's placed database, to global routing
+     - 99,431
+     - +16.5 / not reported (estimate at global routing)
+     - 0
+     - +2.3 (estimate at global routing)
+     - 0
+     - not run
+     - 48,337
 
 From r08 on, WNS, TNS and hold are sign-off's, with extracted parasitics at
 every corner, and hold is the worst over SS, TT and FF.
@@ -303,13 +328,18 @@ Records: ``r01_first_placement.rst``, ``r02_clean_placement.rst``,
 ``r14_scan_out_buffer.rst``, ``r15_eco.rst``, ``r16_eco_signoff.rst``,
 ``r17_signoff_pass.rst``, ``r18_insertion_probes.rst``,
 ``r19_clock_layers.rst``, ``r20_signoff_pass.rst``,
-``r21_router_memory.rst``, ``r22_release.rst`` and ``r23_fixed_rtl.rst``
-(with r24).
+``r21_router_memory.rst``, ``r22_release.rst``, ``r23_fixed_rtl.rst``
+(with r24) and ``r25_clock_repeaters.rst`` (with r26).
 
 Release 1.0 is 860a358 (run r13), which was not signed off (SIGNOFF OPEN,
 release run SIGNOFF FAIL). Release 1.1 is 56b3543, whose run r22 from an
 empty build folder was stopped in its sign-off at the end of a session and
 not continued, so it is not signed off either.
+
+CI from an empty clone of d493a4a passed in 838 s beside run r25's first
+stages, and from an empty clone of f1ec3ee (the clock repeaters at the
+clock tree stage, the scan-out port nets and the insertion estimate) in
+1,028 s.
 
 CI from an empty clone of 103cfbf passed in 957 s, beside run r23's
 detailed route, and from an empty clone of 70f6f42 (with the frozen outline

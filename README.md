@@ -8,59 +8,65 @@ tracks every translation that a DMA engine still holds, and completes the
 host's invalidations in arrival order once nothing they cover is in use. It is
 implemented flat in ASAP7 at 900 MHz, with 12 SRAM macros.
 
-The design is not signed off. Its latest layout, run r23, is the RTL with
+The design is not signed off. Its latest layout, run r25, is the RTL with
 two defects fixed (review items F1 and F2: CLEAN set over an enable at the
 completion edge, and an invalidation held up by a re-pointed context),
-rebuilt from an empty build folder. Sign-off ends SIGNOFF FAIL on two items
-only: the die is 59 um2 over the outline fixed at RTL freeze (50,385 um2
-against 50,326 um2), and two clock pins read 60.057 ps of slew at TT
-against 60 ps. Of the own checks, the `clk_core` insertion delay at SS is
-356.2 ps against 350 ps. The flow at 2517a82 fixes the causes of the first
-two and estimates the third 14.5 ps lower; it has been run to global
-routing only (run r24), so no miss is shown closed. Every other sign-off
-check and every other own check passes on r23.
+rebuilt from an empty build folder with the outline frozen at RTL freeze,
+clock gate copies sized by the spread of their registers, and repeaters on
+the long branches of the `clk_core` tree put in by the ECO. It closes the
+three misses of the run before it: the die is 50,326 um2, the worst clock
+pin slew at TT is 41.9 ps, and the `clk_core` insertion delay at SS is
+337.0 ps (own check). Sign-off ends SIGNOFF FAIL on four others:
+hold at FF is 17.8 ps short on six inputs, port skew at SS is 64.3 ps
+against 55.6 ps, 48 scan enable pins read up to 372.7 ps of slew against
+320 ps, and the written netlist has a loop through the `scan_out[2]`
+repeaters. The flow at f1ec3ee puts the clock repeaters in ahead of every
+repair and leaves each scan-out port on its own net; it has been run to
+global routing only (run r26). Port skew and the scan enable slew have no
+fix yet.
 
-<img src="runs/r23/routed.png" alt="Routed layout, run r23" width="300">
+<img src="runs/r25/routed.png" alt="Routed layout, run r25" width="300">
 
-The picture is the routed block of run r23. The west band holds the four
+The picture is the routed block of run r25. The west band holds the four
 port slices with their descriptor macros, the two rows of bank macros face
 their bank channels, and the central channel runs west to east between the
 rows.
 
 ## Targets and measured results
 
-Figures are sign-off's, from run r23: `make gds` from an empty build folder
-at f54dde6, then `make signoff SIGNOFF_FLAGS=--record` at 103cfbf, whose
-flow stages have the same inputs, with extracted parasitics, unless the row
-names the project's own check.
+Figures are sign-off's, from run r25: `make signoff SIGNOFF_FLAGS=--record`
+from an empty build folder, whose ECO stages and sign-off ran at 08061e1
+(the stages before them have the same inputs at d9a2bfc, where the run
+began), with extracted parasitics, unless the row names the project's own
+check.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| translation hit latency | 8 cycles at most | 7 cycles | r23, 103cfbf (bench) |
-| throughput, four ports on distinct banks | 4,000 per 1,000 cycles | 4,000 | r23, 103cfbf (bench) |
-| sustained throughput, uniform traffic, 2% misses, 100-cycle fills | 2,500 per 1,000 cycles at least | 2,920 | r23, 103cfbf (bench) |
-| PASID-wide sweep, invalidation to completion | 264 cycles at most | 263 | r23, 103cfbf (bench) |
-| mutants caught, all / control | 85% / 70% | 96.7% / 95% (29 of 30, 19 of 20), from design.json's own runs | r23, 103cfbf |
-| RTL line and branch coverage over all runs | 90% each | 100% / 100% (one written exclusion) | r23, 103cfbf |
-| size | about 100,000 cells (planned 50,000, corrected, see the specification) | 99,431 cells at synthesis; 118,669 routed, plus 175,490 decaps and fillers | r23, 103cfbf |
-| die area, outline at RTL freeze | 50,326 um2 at most | **missed**: die 183.276 x 274.914 um (50,385 um2), core 48,415 um2; the floorplan at 2517a82 gives 183.168 x 274.752 um (50,326 um2) again (r24, to global routing) | r23, 103cfbf; r24, 2517a82 |
-| SLVT share | 25% of cells at most | 10.2% routed (own check) | r23, 103cfbf |
-| setup WNS, func, SS / TT / FF | 0 or better | +7.2 / +168.4 / +189.9 ps, TNS 0 | r23, 103cfbf |
-| setup WNS, shift, SS / TT / FF | 0 or better | +771.9 / +882.8 / +943.9 ps | r23, 103cfbf |
-| hold WNS, both modes, SS / TT / FF | 0 or better | +32.3 / +15.4 / +1.7 ps, TNS 0 | r23, 103cfbf |
-| signal slew | 320 ps at most | 0 pins over; worst 299.1 ps at SS, 275.1 ps at TT, 287.6 ps at FF | r23, 103cfbf |
-| global route overflow | 0 | 0 | r23, f54dde6 |
-| router violations, open nets, DRC, LVS | 0, 0, pass, pass | 0, 0 of 112,609, pass, pass | r23, 103cfbf |
-| stage peak memory, 8 threads | every stage within 36 GiB | highest 26.08 GiB (the first route: 4,951 s, 26,705 MB; the ECO's route of every net: 5,288 s, 26,689 MB; MB as GNU time counts them, in KiB / 1024) | r23, f54dde6 |
-| clk_core insertion delay, SS / FF, BUFx2 driver | 350 ps at most | **missed**: 356.2 ps at SS (latest `directory.entry_pasid[451]`), 271.4 ps at FF (own check) | r23, 103cfbf |
-| hold into the macros' inputs at FF, setup from their outputs at SS (what the macro clock lead serves) | 0 or better | +42.7 ps / +65.5 ps (own check); the lead itself is 42.8 ps at FF (planned 45 ps) and 71.1 ps at SS (own check) | r23, 103cfbf |
-| clk_core port skew, SS / TT / FF | 55.6 ps at most | 44.9 / 35.6 / 31.3 ps | r23, 103cfbf |
-| clock pin slew, TT | 60 ps at most | **missed**: 60.057 ps at 2 of 18,004 clock pins, both behind one ICGx1 copy of a clock gate | r23, 103cfbf |
-| static IR drop at the power-virus load, VDD / VSS | 2.4% at most | 1.22% / 1.21% | r23, 103cfbf |
-| static IR drop at 1.25 times power-virus load | 3% at most | 1.52% / 1.52% (own check) | r23, 103cfbf |
+| translation hit latency | 8 cycles at most | 7 cycles | r25, 08061e1 (bench) |
+| throughput, four ports on distinct banks | 4,000 per 1,000 cycles | 4,000 | r25, 08061e1 (bench) |
+| sustained throughput, uniform traffic, 2% misses, 100-cycle fills | 2,500 per 1,000 cycles at least | 2,920 | r25, 08061e1 (bench) |
+| PASID-wide sweep, invalidation to completion | 264 cycles at most | 263 | r25, 08061e1 (bench) |
+| mutants caught, all / control | 85% / 70% | 96.7% / 95% (29 of 30, 19 of 20), from design.json's own runs | r25, 08061e1 |
+| RTL line and branch coverage over all runs | 90% each | 100% / 100% (one written exclusion) | r25, 08061e1 |
+| size | about 100,000 cells (planned 50,000, corrected, see the specification) | 99,431 cells at synthesis; 118,192 routed, plus 176,574 decaps and fillers | r25, 08061e1 |
+| die area, outline at RTL freeze | 50,326 um2 at most | die 183.168 x 274.752 um (50,326 um2), core 48,337 um2 | r25, 08061e1 |
+| SLVT share | 25% of cells at most | 10.3% of 118,192 cells routed (own check) | r25, 08061e1 |
+| setup WNS, func, SS / TT / FF | 0 or better | +6.4 / +169.0 / +191.6 ps, TNS 0 | r25, 08061e1 |
+| setup WNS, shift, SS / TT / FF | 0 or better | +770.5 / +881.3 / +943.1 ps | r25, 08061e1 |
+| hold WNS, both modes, SS / TT / FF | 0 or better | **missed**: +19.8 / +1.1 / -17.8 ps; at FF 6 of 40,654 endpoints miss, TNS -44.6 ps | r25, 08061e1 |
+| signal slew | 320 ps at most | **missed**: 48 pins over at SS, 21 at TT and at FF, all scan enable pins of one net; worst 372.7 ps at SS, 371.2 ps at TT, 381.1 ps at FF | r25, 08061e1 |
+| global route overflow | 0 | 0 | r25, d9a2bfc |
+| router violations, open nets, DRC, LVS | 0, 0, pass, pass | 0, 0 of 112,137, pass, pass | r25, 08061e1 |
+| stage peak memory, 8 threads | every stage within 36 GiB | highest 27.17 GiB (the first route: 6,368 s, 26,270 MB; the ECO's route of every net: 5,695 s, 27,818 MB; MB as GNU time counts them, in KiB / 1024) | r25, 08061e1 |
+| clk_core insertion delay, SS / FF, BUFx2 driver | 350 ps at most | 337.0 ps at SS (latest `invalidation.in_pages[1]`), 243.8 ps at FF (own check) | r25, 08061e1 |
+| hold into the macros' inputs at FF, setup from their outputs at SS (what the macro clock lead serves) | 0 or better | +42.1 ps / +59.9 ps (own check); the lead itself is 32.3 ps at FF (planned 45 ps) and 53.7 ps at SS (own check) | r25, 08061e1 |
+| clk_core port skew, SS / TT / FF | 55.6 ps at most | **missed**: 64.3 ps at SS (2 of 847 port registers), 51.7 / 45.4 ps at TT / FF | r25, 08061e1 |
+| clock pin slew, TT | 60 ps at most | 41.9 ps, 0 of 18,004 clock pins over | r25, 08061e1 |
+| static IR drop at the power-virus load, VDD / VSS | 2.4% at most | 1.15% / 1.22% | r25, 08061e1 |
+| static IR drop at 1.25 times power-virus load | 3% at most | 1.43% / 1.52% (own check) | r25, 08061e1 |
 | power grid | (design) | M5 0.12 um straps in pairs at 2.7 um pitch, M6 0.288 um at 5.4 um, M7 0.544 um at 5.4 um, M8 and M9 2.0 um at 6.25 um under the bumps | r10, 492e5c9 (unchanged since) |
-| power at TT, virus window / whole virus run / sustained workload | reported | 140.17 / 118.43 / 111.54 mW, of which macros 78.6 / 78.4 / 78.4 mW (the specification's 38.0 mW plus their own Liberty power) | r23, 103cfbf |
-| scan chains | 16 in clk_core, 1 in hclk | 16 of 1,118 to 1,122 flops and 1 of 70; shift simulation passes on the final netlist (own check) | r23, 103cfbf |
+| power at TT, virus window / whole virus run / sustained workload | reported | 140.22 / 118.49 / 111.59 mW, of which macros 78.6 mW in the virus window (the specification's 38.0 mW plus their own Liberty power) | r25, 08061e1 |
+| scan chains | 16 in clk_core, 1 in hclk | 16 of 1,117 to 1,122 flops and 1 of 70; shift simulation passes on the final netlist (own check) | r25, 08061e1 |
 
 ## What is closed and what is open
 
@@ -76,36 +82,44 @@ from synthesis through scan stitching, clock tree, repair and routing, the
 ECO on the routed database (repair on the extracted wires, a whole route,
 then threshold-voltage swaps for setup and hold that keep every wire) to
 the final database, GDS and the hand-off views, which `make views` reads
-back. Every stage of r23 stayed under 36 GiB. The design is flat, so flat
+back; on r25 that read-back stopped at the timing views, on the
+`scan_out[2]` loop. Every stage of r25 stayed under 36 GiB. The design is flat, so flat
 timing across a hierarchy does not apply.
 
-Open, with rows in `signoff/pending`:
-- Die area, 50,385 um2 against 50,326 um2. The floorplan sized the core
-  from the synthesized area, so the cells that the RTL fixes added widened
-  it. From 2517a82 the core keeps its frozen size of 3,312 sites by
-  1,001 rows; run r24 shows the outline back at 50,326 um2, at 54.08%
-  utilization, to global routing.
-- Clock pin slew at TT, 60.057 ps against 60 ps at two registers behind one
-  ICGx1 copy of a clock gate. The tree sized each copy by its load count
-  alone; from 2517a82 a copy whose registers lie more than 8 um apart
-  gets at least an ICGx2.
-- Insertion delay at SS (own check), 356.2 ps against 350 ps, 8.0 ps later
-  than r20's 348.2 ps. On the placed database of global routing the check
-  estimates 373.2 ps for r23 and 358.7 ps with the larger clock gate copies
-  of 2517a82 (r24); r23's route came 17.0 ps under its estimate.
-- None of the fixes has been through a whole run, and `signoff run
-  --release` has not been run on r23, since sign-off fails.
+Open, with rows in `signoff/pending` (all from run r25):
+- Hold at FF, -17.8 ps on the scan input of `invalidation.in_pages[2]`
+  (six endpoints, TNS -44.6 ps). The ECO put its clock repeaters in after
+  its repair, so only the threshold-voltage swaps repaired hold after them.
+  From f1ec3ee the repeaters go in at the clock tree stage, ahead of every
+  repair; run r26 shows hold +2.3 ps and setup +16.5 ps at global routing.
+- Port skew at SS, 64.3 ps against 55.6 ps (2 of 847 port registers). The
+  port registers' tree of this placement has an early branch at the
+  response ports and long late ones; no fix yet.
+- Scan enable slew, 372.7 ps against 320 ps at 48 pins at SS, on one net
+  that read 200.8 ps on the first route with the same wire capacitance. The
+  ECO repairs slew before its route of every net and not after it; no fix
+  yet.
+- A loop through the three `scan_out[2]` repeaters in the written netlist
+  (structure, equivalence and RTL checks): the ECO moved the port onto a new
+  net, and the old one, named after the port, stayed on the port buffer.
+  From f1ec3ee the port keeps its own net; checked on r25's first route,
+  not yet routed.
+- `signoff run --release` has not been run on r25, since sign-off fails.
 
 What is thin or was found on the way:
-- Hold at FF passes by 1.7 ps, on the scan input of
-  `miss_table.entry[21].payload[81]`. The flow's own reading in shift mode
-  gives -6.4 ps at FF on three retire slot inputs, because it takes its port
-  budgets from another reference register than sign-off; sign-off reads no
-  miss there.
-- The detailed router's own check and sign-off's decks agree on r23 (no
-  marker), but the drc deck runs on a sample of the die's windows (107 of
-  532), so a marker outside the sample would go unseen. `eco_drc` routes a
-  net again only from a listed marker.
+- Setup at SS passes by 6.4 ps, and hold at TT by 1.1 ps on the same scan
+  input that misses at FF.
+- The insertion delay was estimated before each route by routing the
+  database globally as the ECO does (`CHECK_GLOBAL_ROUTE=1` in
+  `scripts/check_insertion.tcl`): 357.0 ps on r23's ECO placement against
+  356.2 ps routed, and 331.7 ps on r25's against 337.0 ps routed.
+- The macro clock lead at FF is 32.3 ps against the planned 45 ps;
+  it is a means, and the hold into the macros' inputs at FF and the setup
+  from their outputs at SS pass (own check).
+- The detailed router's own check and sign-off's decks agree on r25 (no
+  marker), but the drc deck runs on a sample of the die's windows, so a
+  marker outside the sample would go unseen. `eco_drc` routes a net again
+  only from a listed marker.
 - Two mutants survive, 11 and 93. Neither changes anything that a legal
   input can show, as the specification argues under "Mutants that survive".
 - The new tests do not check that a re-pointed context's old invalidation
@@ -125,7 +139,7 @@ build or CI.
 |---|---|
 | `make ci` | the test command: the bench, coverage and mutants through `signoff run --only`, the flow to global placement with its own checks and the bad inputs that must fail them, and the early sign-off on the placed database |
 | `make place` | synthesis, floorplan, power grid, taps, scan replacement, global and detailed placement |
-| `make route` | clock tree, scan stitching after the tree, repair at SS and FF, global and detailed routing, then `make eco_place`, `make eco`, `make eco_vt`, `make eco_drc` and `make eco_report` |
+| `make route` | clock tree (with repeaters on its long branches), scan stitching after the tree, repair at SS and FF, global and detailed routing, then `make eco_place`, `make eco`, `make eco_vt`, `make eco_drc` and `make eco_report` |
 | `make eco_place` | repeaters on the long scan-out port nets, slew, setup and hold repair on the extracted routed database (extracted in a session of its own) |
 | `make eco` | a detailed route of every net from a whole global route of the repaired database, with the clock tree's inner nets on M6 and M7 |
 | `make eco_vt` | threshold-voltage swaps, with the same outline and pins, for the setup misses left after `make eco` (chosen by the resizer in one session, applied to the database in another) and for hold misses at FF; fails if a wire is lost |
@@ -146,7 +160,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs Debian's
 Every stage runs under GNU time, which keeps its time and peak memory in its
 build folder. The detailed router runs at 8 threads in windows of 14 routing
 cells (`flow/router.tcl`, through the router's step mode), which held both
-whole-die routes of run r23 to 26.1 GiB where the router's own 7-cell windows
+whole-die routes of run r25 to 27.2 GiB where the router's own 7-cell windows
 took 48 GB (runs r14 and r21). Build products go to `build/`, which is never
 committed.
 
@@ -158,5 +172,5 @@ committed.
 - `doc/design_review.rst`: review findings with their fixes and covering tests
 - `doc/integration.rst`: notes for chip integration
 - `runs/`: the table of runs and a record of each run that decided something;
-  `runs/r23_fixed_rtl.rst` is the latest whole run, and
+  `runs/r25_clock_repeaters.rst` is the latest whole run, and
   `runs/r20_signoff_pass.rst` the last that ended SIGNOFF PASS
