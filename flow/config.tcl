@@ -69,6 +69,10 @@ set gate_span 20.0
 set gate_single_span 8.0
 # A clk_core tree branch longer than this (um, Manhattan) gets a repeater half way (flow/cts.tcl)
 set clock_repeater_reach 90.0
+# A port tree leaf whose registers arrive on average more than this (ps, SS, placement estimate) before the mean of all
+# port registers gets a buffer ahead of it, for at most port_pad_rounds rounds (flow/cts.tcl)
+set port_pad_threshold 20.0
+set port_pad_rounds 4
 
 # Routing
 # M2 and M3 carry most of the pin access, so global routing keeps more of their tracks free.

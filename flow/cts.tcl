@@ -355,6 +355,116 @@ proc add_clock_repeaters {reach master_name} {
 }
 puts "cts: [add_clock_repeaters $clock_repeater_reach $clock_root_buffer] repeaters on long clk_core tree branches"
 
+# Delay the early leaves of the port tree
+# The tree builder balances the port tree coarsely. In run r25 one leaf buffer of the port tree hung straight off the
+# tree's third level, where its neighbours hang off a long-wire buffer one level lower; its two registers were
+# clocked 75 ps before the mean of the 847 port registers at SS on the routed database, and sign-off's port skew was
+# 64.3 ps against 55.6 ps. Here the port registers' clock arrivals are estimated at SS from the placement, with clock
+# wires on M5, and each leaf buffer whose registers arrive on average more than port_pad_threshold ps before the mean
+# of all port registers gets one more buffer in front of it, in rounds, until none is that early or port_pad_rounds
+# rounds have run. A register is counted under the last buffer ahead of it, through its clock gate if it has one.
+proc pad_port_tree {threshold rounds master_name} {
+    global block db
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "port_pad: no $master_name"
+    }
+    set added 0
+    set register_pins {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            dict set register_pins [get_full_name $pin] 1
+        }
+    }
+    for {set round 1} {1} {incr round} {
+        estimate_parasitics -placement
+        set by_leaf {}
+        set sum 0.0
+        set count 0
+        foreach pin [get_fanout -from [get_pins port_clock_root/Y] -flat] {
+            if {![dict exists $register_pins [get_full_name $pin]]} continue
+            set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                error "port_pad: no database pin for [get_full_name $pin]"
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {![string is double -strict $arrival]} {
+                error "port_pad: no clock arrival at [get_full_name $pin]"
+            }
+            # The last buffer ahead of the register, through its clock gate
+            set leaf ""
+            set net [$iterm getNet]
+            for {set step 0} {$step < 3 && $leaf eq ""} {incr step} {
+                set driver ""
+                foreach candidate [$net getITerms] {
+                    if {[$candidate isOutputSignal]} {
+                        set driver [$candidate getInst]
+                    }
+                }
+                if {$driver eq ""} {
+                    error "port_pad: no driver on [$net getName]"
+                }
+                set driver_master [[$driver getMaster] getName]
+                if {[string match BUF* $driver_master]} {
+                    set leaf $driver
+                } elseif {[string match ICG* $driver_master]} {
+                    set net [[$driver findITerm CLK] getNet]
+                } else {
+                    error "port_pad: [$driver getName] ($driver_master) in the port tree"
+                }
+            }
+            if {$leaf eq ""} {
+                error "port_pad: no leaf buffer ahead of [get_full_name $pin]"
+            }
+            dict lappend by_leaf [$leaf getName] $arrival
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+        if {$count == 0} {
+            error "port_pad: no port registers under port_clock_root"
+        }
+        set mean [expr {$sum / $count}]
+        set early {}
+        dict for {leaf arrivals} $by_leaf {
+            set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            if {$leaf_mean < $mean - $threshold} {
+                lappend early [list $leaf $leaf_mean [llength $arrivals]]
+            }
+        }
+        puts [format "port_pad: round %d, %d port registers under %d leaf buffers, mean arrival %.1f ps, %d leaves more than %.1f ps early" \
+            $round $count [dict size $by_leaf] $mean [llength $early] $threshold]
+        if {[llength $early] == 0} {
+            return $added
+        }
+        if {$round > $rounds} {
+            puts "port_pad: [llength $early] leaves still early after $rounds rounds"
+            return $added
+        }
+        foreach item $early {
+            lassign $item leaf_name leaf_mean registers
+            set leaf [$block findInst $leaf_name]
+            set input [$leaf findITerm A]
+            set upstream [$input getNet]
+            set name port_clock_pad_$added
+            set pad [odb::dbInst_create $block $master $name]
+            $pad setLocation {*}[$leaf getLocation]
+            $pad setPlacementStatus PLACED
+            set output [odb::dbNet_create $block ${name}_output]
+            $output setSigType CLOCK
+            $input disconnect
+            $input connect $output
+            [$pad findITerm A] connect $upstream
+            [$pad findITerm Y] connect $output
+            puts [format "port_pad: %s ahead of %s, %d registers at %.1f ps" $name $leaf_name $registers $leaf_mean]
+            incr added
+        }
+    }
+}
+set ::clock_tree_built 1
+read_mode func
+free_scan_enable
+puts "cts: [pad_port_tree $port_pad_threshold $port_pad_rounds [lindex $clock_buffers 0]] buffers ahead of early port tree leaves"
+
 
 # Give the long clock nets double width
 # Every net that drives clock buffers spans tens of microns, and its wire resistance, not its driver, set most of the insertion delay. Leaf nets keep the default rule.

@@ -1,5 +1,7 @@
 # Detailed router settings
-set router_threads 8
+# The router runs alone on the machine's 15 cores, at a fixed count so that a run repeats; run r21 found its memory
+# set by the window size, not by the thread count.
+set router_threads 14
 
 # Route in windows twice the router's size
 # The router keeps each finished window's search grid until its whole batch of windows is committed, and a batch
