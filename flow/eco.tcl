@@ -100,8 +100,12 @@ foreach port [$block getBTerms] {
 puts "eco: $repeaters repeaters on scan-out port nets"
 
 # Repair slew, then setup at SS and hold at FF, on the extracted wires
-# The margins cover the change of every net's wires in the new route.
-repair_design -slew_margin 25 -cap_margin 10
+# The margins cover the change of every net's wires in the new route. Slew moves most: in run r25, of the 2,359 nets
+# with more than 12 pins and over 100 ps of slew at SS, 32 came out of the ECO's route over 1.2 times their slew on
+# the first route, and one scan enable net of 48 loads 1.77 times (210.5 to 372.7 ps, against a limit of 320 ps),
+# after a repair to 25% under the limit. A repair to 45% under it leaves room for that factor; on run r25's first
+# route it buffered 1,140 nets (1,999 buffers, 326 cells resized, 1.1% more cell area).
+repair_design -slew_margin 45 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 8
 
