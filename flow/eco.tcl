@@ -99,6 +99,60 @@ foreach port [$block getBTerms] {
 }
 puts "eco: $repeaters repeaters on scan-out port nets"
 
+# Port tree edits, from an estimate of this route (flow/eco_extract.tcl)
+# A pad taken off hands its load to its input net; an added pad stands at its leaf buffer and drives it alone.
+set listing [open $build/eco/port_tree_edits.txt]
+set pads_off 0
+set pads_on 0
+set pad_master [$db findMaster [lindex $clock_buffers 0]]
+foreach line [split [string trim [read $listing]] "\n"] {
+    lassign $line action name steps
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: port tree edit on $name, which is not in the database"
+    }
+    if {$action eq "remove"} {
+        set upstream [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            error "eco: pad $name drives [llength $loads] pins"
+        }
+        odb::dbInst_destroy $inst
+        foreach load $loads {
+            $load disconnect
+            $load connect $upstream
+        }
+        odb::dbNet_destroy $output
+        incr pads_off
+    } elseif {$action eq "add"} {
+        for {set k 0} {$k < $steps} {incr k} {
+            set input [$inst findITerm A]
+            set upstream [$input getNet]
+            set pad_name port_clock_eco_pad_$pads_on
+            set pad [odb::dbInst_create $block $pad_master $pad_name]
+            $pad setLocation {*}[$inst getLocation]
+            $pad setPlacementStatus PLACED
+            set output [odb::dbNet_create $block ${pad_name}_output]
+            $output setSigType CLOCK
+            $input disconnect
+            $input connect $output
+            [$pad findITerm A] connect $upstream
+            [$pad findITerm Y] connect $output
+            incr pads_on
+        }
+    } else {
+        error "eco: unknown port tree edit '$line'"
+    }
+}
+close $listing
+puts "eco: port tree, $pads_off pads taken off, $pads_on added"
+
 # Repair slew, then setup at SS and hold at FF, on the extracted wires
 # The margins cover the change of every net's wires in the new route. Slew moves most: in run r25, of the 2,359 nets
 # with more than 12 pins and over 100 ps of slew at SS, 32 came out of the ECO's route over 1.2 times their slew on

@@ -10,3 +10,8 @@
 # On a global route of run r17's ECO placement the latest arrival fell from 394.4 to 343.3 ps at SS and from
 # 301.6 to 252.2 ps at FF (run r19 records the trial).
 set eco_clock_layers M6-$top_signal_layer
+
+# Port tree edits
+# A port tree leaf whose registers arrive on average more than this (ps, SS) from the mean of all port registers, on
+# an estimate of the ECO's route, gets pad buffers taken off or added ahead of it (flow/eco_extract.tcl, flow/eco.tcl).
+set port_trim_threshold 20.0
