@@ -22,7 +22,7 @@ export BUILD
 export TMPDIR := /tmp
 
 .PHONY: ci all synth floorplan power tap scan global_place repair place reports image \
-        cts stitch clock_repair global_route detail_route eco_place eco eco_vt eco_drc eco_report route final gds views views-spef views-sdc views-lib views-layout views-activity views-ir signoff check-ir power-reports check-scan check-insertion check-xcheck check-slvt-final check-memory model ci-place check check-constraints check-floorplan check-slvt \
+        cts stitch clock_repair global_route detail_route eco_place eco eco_vt eco_drc eco_hold eco_report route final gds views views-spef views-sdc views-lib views-layout views-activity views-ir signoff check-ir power-reports check-scan check-insertion check-xcheck check-slvt-final check-memory model ci-place check check-constraints check-floorplan check-slvt \
         test-cases bumps ir-estimate clean
 
 all: place reports image check
@@ -147,9 +147,21 @@ eco_drc: eco_vt
 	    -- $(OPENROAD) flow/eco_drc.tcl
 	@grep "^eco_drc:" $(BUILD)/eco_drc/eco_drc.log
 
+# Hold repair on the routed database: buffer chains at the endpoints under the margin in either mode at SS or FF,
+# in place of decaps and fillers, with only their nets routed again (flow/eco_hold.tcl)
+eco_hold: eco_drc
+	@$(STAGE) $(BUILD)/eco_hold -- $(SETUP) flow/eco_config.tcl flow/router.tcl flow/eco_drc_checks.tcl flow/eco_hold.tcl \
+	    $(SDC_FILES) $(BUILD)/eco_drc/stamp \
+	    -- bash -c 'ECO_HOLD_STEP=extract $(OPENROAD) flow/eco_hold.tcl && \
+	       for corner in ff ss; do for mode in func shift; do \
+	           ECO_HOLD_STEP=find CORNERS=$$corner MODE=$$mode $(OPENROAD) flow/eco_hold.tcl || exit 1; \
+	       done; done && \
+	       CORNERS="ss ff" ECO_HOLD_STEP=repair $(OPENROAD) flow/eco_hold.tcl'
+	@grep "^eco_hold:" $(BUILD)/eco_hold/eco_hold.log | grep -v " buffers$$" | tail -n 12
+
 # Timing of the finished route, one corner and one mode per session, as sign-off reads it
-eco_report: eco_drc
-	@$(STAGE) $(BUILD)/eco_report -- $(SETUP) flow/eco_report.tcl $(SDC_FILES) $(BUILD)/eco_drc/stamp \
+eco_report: eco_hold
+	@$(STAGE) $(BUILD)/eco_report -- $(SETUP) flow/eco_report.tcl $(SDC_FILES) $(BUILD)/eco_hold/stamp \
 	    -- bash -c 'CORNERS=ss MODE=extract $(OPENROAD) flow/eco_report.tcl && \
 	       for corner in ss ff; do for mode in func shift; do \
 	           CORNERS=$$corner MODE=$$mode $(OPENROAD) flow/eco_report.tcl || exit 1; \
@@ -157,12 +169,12 @@ eco_report: eco_drc
 	@grep "^eco_report:" $(BUILD)/eco_report/eco_report.log
 
 # The ECO stages finish the route
-route: eco_drc eco_report
+route: eco_hold eco_report
 
 # Fill, final views and GDS
 # The macros have no layout, so their cells stay empty in the GDS.
 final: route
-	@$(STAGE) $(BUILD)/final -- $(SETUP) flow/final.tcl $(BUILD)/eco_drc/stamp \
+	@$(STAGE) $(BUILD)/final -- $(SETUP) flow/final.tcl $(BUILD)/eco_hold/stamp \
 	    -- $(OPENROAD) flow/final.tcl
 
 gds: final

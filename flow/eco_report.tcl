@@ -5,7 +5,7 @@
 source $::env(PROJECT)/flow/setup.tcl
 source $::env(PROJECT)/flow/config.tcl
 set_thread_count 4
-open_stage eco_drc
+open_stage eco_hold
 set corner $::env(CORNERS)
 set mode $::env(MODE)
 set spef $build/eco_report/$top.spef

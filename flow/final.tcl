@@ -1,7 +1,7 @@
 # Final views
 source $::env(PROJECT)/flow/setup.tcl
 source $::env(PROJECT)/flow/config.tcl
-open_stage eco_drc
+open_stage eco_hold
 
 # Fill any gap left after routing
 # Filler cells hold no metal, so they can follow the wires.

@@ -1,0 +1,290 @@
+# Hold repair on the routed database with delay buffers at the missing endpoints
+# The ECO stage repairs hold on the first route's wires, in the functional mode, and then routes every net again;
+# that route moves the clock arrivals, and the shift mode's port budgets differ. In run r27 the finished route read
+# hold at FF -12.8 ps in the functional mode and -24.5 ps in the shift mode, and -15.5 ps at SS in the shift mode,
+# all on inputs from DMA ports into port registers whose leaf had a pad added by the ECO.
+# Here each endpoint under hold_margin_ps, in either mode at SS or FF as sign-off reads them, gets a chain of
+# buffers in front of its pin. Each buffer takes the place of a decap or filler near the endpoint's register, the
+# rest of that span gets one-site fillers of the same flavour, and only the endpoint's net and the new nets are
+# routed again, with every other wire kept. No other cell moves.
+# Steps, each in a session of its own:
+#   ECO_HOLD_STEP=extract                      extraction, which rewrites the wires in memory;
+#   ECO_HOLD_STEP=find, CORNERS=ss|ff, MODE=   the endpoints under the margin, one corner and one mode a session,
+#                                              with the parasitics read before the mode, as flow/eco_report.tcl does,
+#                                              FF before SS, whose sessions also read the setup slack of them all;
+#   ECO_HOLD_STEP=repair                       the chains and the route.
+source $::env(PROJECT)/flow/setup.tcl
+source $::env(PROJECT)/flow/config.tcl
+source $::env(PROJECT)/flow/eco_config.tcl
+source $::env(PROJECT)/flow/eco_drc_checks.tcl
+open_stage eco_drc
+set spef $build/eco_hold/$top.spef
+set step $::env(ECO_HOLD_STEP)
+set hold_margin_ps 5.0
+# The chain's buffer, and its delay with a buffer of its kind as load, taken low for the count
+set buffer_name BUFx2_ASAP7_75t_R
+set buffer_delay_ps {ff 9.0 ss 15.0}
+# Setup at SS that a chain must leave on its endpoint, with the buffer's delay taken high
+set setup_floor_ps 15.0
+set buffer_delay_high_ss_ps 25.0
+set chain_limit 6
+
+if {$step eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    file mkdir $build/eco_hold
+    write_spef $spef
+    puts "eco_hold: wrote $spef"
+    exit
+}
+
+if {$step eq "find"} {
+    set corner $::env(CORNERS)
+    set mode $::env(MODE)
+    if {$corner ni {ss ff} || $mode ni {func shift}} {
+        error "eco_hold: find needs CORNERS=ss or ff and MODE=func or shift"
+    }
+    if {$corner eq "ss"} {
+        read_spef $spef
+    } else {
+        read_spef -corner $corner $spef
+    }
+    set ::clock_tree_built 1
+    read_mode $mode
+    set_propagated_clock [all_clocks]
+    puts "eco_hold: $corner $mode hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+    set listing [open $build/eco_hold/misses_${corner}_$mode.txt w]
+    # The paths go stale once another slack is asked for, so their endpoints and slacks are read first
+    set found {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_margin_ps] {
+        lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    foreach item $found {
+        puts $listing $item
+    }
+    close $listing
+    # At SS, the setup slack of every endpoint found here or at FF (whose sessions run first), for the chains' room
+    if {$corner eq "ss"} {
+        set pins {}
+        foreach item $found {
+            dict set pins [lindex $item 0] 1
+        }
+        foreach other {func shift} {
+            set listing [open $build/eco_hold/misses_ff_$other.txt]
+            foreach line [split [string trim [read $listing]] "\n"] {
+                dict set pins [lindex $line 0] 1
+            }
+            close $listing
+        }
+        set listing [open $build/eco_hold/setup_ss_$mode.txt w]
+        foreach pin_name [dict keys $pins] {
+            set setup [get_property [get_pins $pin_name] slack_max]
+            if {![string is double -strict $setup]} {
+                error "eco_hold: no setup slack at $pin_name"
+            }
+            puts $listing [list $pin_name $setup]
+        }
+        close $listing
+    }
+    set count [llength $found]
+    puts "eco_hold: $corner $mode, $count endpoints under $hold_margin_ps ps"
+    exit
+}
+
+if {$step ne "repair"} {
+    error "eco_hold: ECO_HOLD_STEP is extract, find or repair"
+}
+
+set_routing_layers -signal M2-$top_signal_layer -clock $eco_clock_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+set buffer_master [$db findMaster $buffer_name]
+set buffer_width [$buffer_master getWidth]
+
+# Merge the four readings: the worst hold slack at each corner, and the worst setup slack at SS
+set hold {}
+set setup {}
+foreach corner {ss ff} {
+    foreach mode {func shift} {
+        set listing [open $build/eco_hold/misses_${corner}_$mode.txt]
+        foreach line [split [string trim [read $listing]] "\n"] {
+            lassign $line pin slack
+            if {![dict exists $hold $pin $corner] || [dict get $hold $pin $corner] > $slack} {
+                dict set hold $pin $corner $slack
+            }
+        }
+        close $listing
+    }
+}
+foreach mode {func shift} {
+    set listing [open $build/eco_hold/setup_ss_$mode.txt]
+    foreach line [split [string trim [read $listing]] "\n"] {
+        lassign $line pin setup_slack
+        if {![dict exists $setup $pin] || [dict get $setup $pin] > $setup_slack} {
+            dict set setup $pin $setup_slack
+        }
+    }
+    close $listing
+}
+dict for {pin slacks} $hold {
+    if {![dict exists $setup $pin]} {
+        error "eco_hold: no setup slack at SS for $pin"
+    }
+}
+puts "eco_hold: [dict size $hold] endpoints under $hold_margin_ps ps in some corner and mode"
+if {![dict size $hold]} {
+    puts "eco_hold: no endpoint to repair, the database passes on unchanged"
+    save_stage eco_hold
+    exit
+}
+
+# Decaps and fillers wide enough for a buffer
+set spans {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match DECAP* $master] && ![string match FILLER* $master]} continue
+    set box [$inst getBBox]
+    if {[$box dx] < $buffer_width} continue
+    lappend spans [list $inst [$box xMin] [$box yMin] [$box dx]]
+}
+puts "eco_hold: [llength $spans] decaps and fillers wide enough for a buffer"
+
+# Take the nearest free span to a point
+proc take_span {x y} {
+    global spans
+    set best -1
+    set best_distance 0
+    for {set k 0} {$k < [llength $spans]} {incr k} {
+        lassign [lindex $spans $k] inst sx sy width
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $k
+            set best_distance $distance
+        }
+    }
+    if {$best < 0} {
+        error "eco_hold: no decap or filler left for a buffer"
+    }
+    set span [lindex $spans $best]
+    set spans [lreplace $spans $best $best]
+    return $span
+}
+
+# Put a buffer in place of a decap or filler, and fill the rest of its span with one-site fillers
+set filler_count 0
+proc place_buffer {name x y} {
+    global block db buffer_master buffer_width filler_count
+    lassign [take_span $x $y] old sx sy width
+    set orient [$old getOrient]
+    set old_master [[$old getMaster] getName]
+    if {![regexp {_(R|L|SL)$} $old_master -> vt]} {
+        error "eco_hold: no threshold voltage in $old_master"
+    }
+    odb::dbInst_destroy $old
+    set inst [odb::dbInst_create $block $buffer_master $name]
+    $inst setOrient $orient
+    $inst setLocation $sx $sy
+    $inst setPlacementStatus PLACED
+    set site [[$db findMaster FILLERxp5_ASAP7_75t_$vt] getWidth]
+    for {set fx [expr {$sx + $buffer_width}]} {$fx + $site <= $sx + $width} {incr fx $site} {
+        set filler [odb::dbInst_create $block [$db findMaster FILLERxp5_ASAP7_75t_$vt] eco_hold_filler_$filler_count]
+        $filler setOrient $orient
+        $filler setLocation $fx $sy
+        $filler setPlacementStatus PLACED
+        incr filler_count
+    }
+    return $inst
+}
+
+# A chain of buffers in front of each missing endpoint
+# The count covers the worse of the two corners with the buffer's low delay, and is held so that the chain's high
+# delay at SS leaves setup_floor_ps of setup; an endpoint held short is reported and left for sign-off to judge.
+set nets {}
+set buffers 0
+set short 0
+dict for {pin_name slacks} $hold {
+    set count 1
+    dict for {corner slack} $slacks {
+        set needed [expr {int(ceil(($hold_margin_ps - $slack) / [dict get $buffer_delay_ps $corner]))}]
+        set count [expr {max($count, $needed)}]
+    }
+    set wanted $count
+    set room [expr {int(floor(([dict get $setup $pin_name] - $setup_floor_ps) / $buffer_delay_high_ss_ps))}]
+    set count [expr {min($count, $room, $chain_limit)}]
+    if {$count < $wanted} {
+        puts "eco_hold: $pin_name held to $count of $wanted buffers by setup at SS ([dict get $setup $pin_name] ps) or the chain limit"
+        incr short
+    }
+    if {$count < 1} continue
+    set slash [string last / $pin_name]
+    set inst_name [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "eco_hold: no cell $inst_name"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+        error "eco_hold: no pin $pin_name"
+    }
+    set net [$iterm getNet]
+    lassign [$inst getLocation] x y
+    dict set nets [$net getName] $net
+    set upstream $net
+    for {set k 0} {$k < $count} {incr k} {
+        set buffer [place_buffer eco_hold_buffer_$buffers $x $y]
+        set downstream [odb::dbNet_create $block eco_hold_net_$buffers]
+        [$buffer findITerm A] connect $upstream
+        [$buffer findITerm Y] connect $downstream
+        dict set nets [$downstream getName] $downstream
+        set upstream $downstream
+        incr buffers
+    }
+    $iterm disconnect
+    $iterm connect $upstream
+    puts [format "eco_hold: %s at %s ps, %d buffers" $pin_name $slacks $count]
+}
+global_connect
+check_placement -verbose
+puts "eco_hold: $buffers buffers, $filler_count one-site fillers, $short endpoints held short"
+
+# Route the endpoints' nets and the new nets again, with every other wire kept
+proc unrouted_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+set unrouted_before [llength [unrouted_nets $block]]
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $nets [$net getName]]} continue
+    $net clearGuides
+}
+source $::env(PROJECT)/flow/router.tcl
+set_thread_count $router_threads
+file delete $build/eco_hold/drc.rpt
+route_detailed $build/eco_hold/drc.rpt $route_end_iteration 1
+set unrouted_after [unrouted_nets $block]
+if {[llength $unrouted_after] != $unrouted_before} {
+    error "eco_hold: [llength $unrouted_after] signal nets without wires after the route, $unrouted_before before it"
+}
+set violations [router_violations $build/eco_hold/drc.rpt]
+puts "eco_hold: [dict size $nets] nets routed again, router violations $violations"
+if {$violations} {
+    error "eco_hold: the router left $violations violations"
+}
+save_stage eco_hold
