@@ -138,36 +138,47 @@ if {![dict size $hold]} {
     exit
 }
 
-# Decaps and fillers wide enough for a buffer
+# Decaps and fillers wide enough for a buffer, by row
 set spans {}
+set span_count 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match DECAP* $master] && ![string match FILLER* $master]} continue
     set box [$inst getBBox]
-    if {[$box dx] < $buffer_width} continue
-    lappend spans [list $inst [$box xMin] [$box yMin] [$box dx]]
+    if {[$box getDX] < $buffer_width} continue
+    dict lappend spans [$box yMin] [list $inst [$box xMin] [$box getDX]]
+    incr span_count
 }
-puts "eco_hold: [llength $spans] decaps and fillers wide enough for a buffer"
+puts "eco_hold: $span_count decaps and fillers wide enough for a buffer"
 
-# Take the nearest free span to a point
+# Take the nearest free span to a point (Manhattan distance to the span's lower left corner)
+# Rows are searched outward from the point's row, and the search stops once a row lies farther than the best span.
 proc take_span {x y} {
     global spans
-    set best -1
+    set rows [lsort -integer -index 1 [lmap row [dict keys $spans] {list $row [expr {abs($row - $y)}]}]]
+    set best ""
     set best_distance 0
-    for {set k 0} {$k < [llength $spans]} {incr k} {
-        lassign [lindex $spans $k] inst sx sy width
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$best < 0 || $distance < $best_distance} {
-            set best $k
-            set best_distance $distance
+    foreach row_item $rows {
+        lassign $row_item row dy
+        if {$best ne "" && $dy >= $best_distance} break
+        set k 0
+        foreach span [dict get $spans $row] {
+            set distance [expr {abs([lindex $span 1] - $x) + $dy}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best [list $row $k]
+                set best_distance $distance
+            }
+            incr k
         }
     }
-    if {$best < 0} {
+    if {$best eq ""} {
         error "eco_hold: no decap or filler left for a buffer"
     }
-    set span [lindex $spans $best]
-    set spans [lreplace $spans $best $best]
-    return $span
+    lassign $best row k
+    set row_spans [dict get $spans $row]
+    lassign [lindex $row_spans $k] inst sx width
+    dict set spans $row [lreplace $row_spans $k $k]
+    return [list $inst $sx $row $width]
 }
 
 # Put a buffer in place of a decap or filler, and fill the rest of its span with one-site fillers
@@ -217,8 +228,12 @@ dict for {pin_name slacks} $hold {
     }
     if {$count < 1} continue
     set slash [string last / $pin_name]
-    set inst_name [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]
+    # Timing names carry no escapes; the database's names escape the brackets of flattened instances
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
     if {$inst eq "NULL"} {
         error "eco_hold: no cell $inst_name"
     }
