@@ -5,8 +5,9 @@
 # all on inputs from DMA ports into port registers whose leaf had a pad added by the ECO.
 # Here each endpoint under hold_margin_ps, in either mode at SS or FF as sign-off reads them, gets a chain of
 # buffers in front of its pin. Each buffer takes the place of a decap or filler near the endpoint's register, the
-# rest of that span gets one-site fillers of the same flavour, and only the endpoint's net and the new nets are
-# routed again, with every other wire kept. No other cell moves.
+# rest of that span gets one-site fillers of the same flavour. The endpoint's net, the new nets and the nets of the
+# cells beside each new buffer are routed again, once more with the nets at any violation left, and every other wire
+# is kept. No other cell moves.
 # Steps, each in a session of its own:
 #   ECO_HOLD_STEP=extract                      extraction, which rewrites the wires in memory;
 #   ECO_HOLD_STEP=find, CORNERS=ss|ff, MODE=   the endpoints under the margin, one corner and one mode a session,
@@ -275,30 +276,90 @@ proc unrouted_nets {block} {
     return $nets
 }
 set unrouted_before [llength [unrouted_nets $block]]
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+
+# The nets of the cells beside each new buffer in its row are routed again too
+# A buffer in a filler's place can block the pin access of the cells beside it, and a net that keeps its wires
+# has no guide, so the router cannot move it: in run r27 a route of only the changed nets stopped at 18 to 43
+# violations. flow/eco.tcl routes the same neighbours again for the same reason.
+set neighbour_reach 500
+set buffer_rows {}
+foreach inst [$block getInsts] {
+    if {![string match eco_hold_buffer_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    dict lappend buffer_rows [$box yMin] [list [expr {[$box xMin] - $neighbour_reach}] [expr {[$box xMax] + $neighbour_reach}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match DECAP* $master_name] || [string match FILLER* $master_name] || [[$inst getMaster] isBlock]} continue
+    if {[string match eco_hold_buffer_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {![dict exists $buffer_rows [$box yMin]]} continue
+    foreach span [dict get $buffer_rows [$box yMin]] {
+        if {[lindex $span 0] < [$box xMax] && [lindex $span 1] > [$box xMin]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets [$net getName] $net
+                }
+            }
+            incr neighbours
+            break
+        }
     }
 }
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 100
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $nets [$net getName]]} continue
-    $net clearGuides
+puts "eco_hold: $neighbours cells beside the new buffers, [dict size $nets] nets to route"
+
+# Global route for guides, then a detailed route of the nets without wires
+# Every net that keeps its wires loses its guide, and the router keeps it as it is.
+proc route_changed {nets attempt} {
+    global block build route_adjustments route_end_iteration router_threads
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 100
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $nets [$net getName]]} continue
+        $net clearGuides
+    }
+    set_thread_count $router_threads
+    set report $build/eco_hold/drc_$attempt.rpt
+    file delete $report
+    route_detailed $report $route_end_iteration 1
+    return [router_violations $report]
 }
 source $::env(PROJECT)/flow/router.tcl
-set_thread_count $router_threads
-file delete $build/eco_hold/drc.rpt
-route_detailed $build/eco_hold/drc.rpt $route_end_iteration 1
+set violations [route_changed $nets 1]
+puts "eco_hold: [dict size $nets] nets routed again, router violations $violations"
+
+# Once more, with the nets at the router's remaining violations taken off too
+if {$violations} {
+    set listing [open $build/eco_hold/drc_1.rpt]
+    set text [read $listing]
+    close $listing
+    set again 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {![dict exists $nets $name]} {
+            incr again
+        }
+        dict set nets $name $net
+    }
+    puts "eco_hold: $again more nets at the violations"
+    set violations [route_changed $nets 2]
+    puts "eco_hold: [dict size $nets] nets routed again, router violations $violations"
+}
 set unrouted_after [unrouted_nets $block]
 if {[llength $unrouted_after] != $unrouted_before} {
     error "eco_hold: [llength $unrouted_after] signal nets without wires after the route, $unrouted_before before it"
 }
-set violations [router_violations $build/eco_hold/drc.rpt]
-puts "eco_hold: [dict size $nets] nets routed again, router violations $violations"
 if {$violations} {
     error "eco_hold: the router left $violations violations"
 }
