@@ -376,7 +376,7 @@ listed with its fix and what covers it.
      - Release 1.1 is named on the commit whose own ``make signoff`` from an
        empty build folder ends SIGNOFF PASS.
      - Not yet covered: run r22 (release 1.1) stopped before its sign-off,
-       and runs r23 and r25 end SIGNOFF FAIL
+       and runs r23, r25 and r27a end SIGNOFF FAIL
    * - H6
      - With SS and FF loaded in one session the flow read hold at FF
        -1.29 ps, where sign-off, one corner at a time, read +1.3 ps.

@@ -15,13 +15,14 @@ views described below come from the routed database of run r20, on which the
 sign-off command ends SIGNOFF PASS and every check of the project's own
 passes. The margins that are thin are listed at the end. Run r20's RTL
 still has two defects that were fixed later (F1 and F2 in the review
-table). The layout of the fixed RTL, run r25, is not signed off: it has
-the outline above, but hold at FF is 17.8 ps short on six inputs inside
-the block, 48 scan enable pins read up to 372.7 ps of slew, its written
-netlist has a loop through the ``scan_out[2]`` repeaters, and its port
-registers stay within 64.3 ps of their mean at SS, against a limit of
-55.6 ps. Its port clock arrival means are 261.9, 210.7 and 185.1 ps at
-SS, TT and FF, and its ``clk_core`` insertion delay at SS is 337.0 ps.
+table). The layout of the fixed RTL, run r27a, is not signed off: it has
+the outline above, its pin groups span the same positions as in the tables
+below (read group by group from its final DEF), its port registers stay within 51.2 ps of their mean at SS
+(limit 55.6 ps), and every sign-off check passes except hold, which is
+12.8 ps short at FF on 72 DMA port inputs into port registers inside the
+block and 6.8 ps short at TT on 9. Its port clock arrival means are 263.1,
+210.9 and 184.6 ps at SS, TT and FF, and its ``clk_core`` insertion delay
+at SS is 337.9 ps (244.4 ps at FF).
 
 Pins
 ----

@@ -295,6 +295,21 @@ routed database.
      - 0
      - not run
      - 48,337
+   * - r27
+     - ae76cc4 (stages to the first route), 40ec487 (ECO stages), 45cf784 and
+       b3fda88 (the hold stage)
+     - make signoff from an empty build folder: port tree pads at the clock
+       tree stage, trimmed from an estimate of the ECO's route, slew repaired
+       to 45% under the limit, the router at 14 threads. r27a: SIGNOFF FAIL on
+       hold alone (FF -12.8 ps, TT -6.8 ps); r27b, the hold stage on the
+       routed database, not finished (its route stood at 2 violations)
+     - 99,431
+     - +5.9 / +771.6 (r27a)
+     - 0
+     - -12.8 (FF, r27a)
+     - 0
+     - pass
+     - 48,337
 
 From r08 on, WNS, TNS and hold are sign-off's, with extracted parasitics at
 every corner, and hold is the worst over SS, TT and FF.
@@ -329,12 +344,16 @@ Records: ``r01_first_placement.rst``, ``r02_clean_placement.rst``,
 ``r17_signoff_pass.rst``, ``r18_insertion_probes.rst``,
 ``r19_clock_layers.rst``, ``r20_signoff_pass.rst``,
 ``r21_router_memory.rst``, ``r22_release.rst``, ``r23_fixed_rtl.rst``
-(with r24) and ``r25_clock_repeaters.rst`` (with r26).
+(with r24), ``r25_clock_repeaters.rst`` (with r26) and
+``r27_port_tree.rst``.
 
 Release 1.0 is 860a358 (run r13), which was not signed off (SIGNOFF OPEN,
 release run SIGNOFF FAIL). Release 1.1 is 56b3543, whose run r22 from an
 empty build folder was stopped in its sign-off at the end of a session and
 not continued, so it is not signed off either.
+
+CI from an empty clone of 45cf784 (run r27's code with the hold stage)
+passed in 1,077 s, beside that stage's route.
 
 CI from an empty clone of d493a4a passed in 838 s beside run r25's first
 stages, and from an empty clone of f1ec3ee (the clock repeaters at the

@@ -8,65 +8,68 @@ tracks every translation that a DMA engine still holds, and completes the
 host's invalidations in arrival order once nothing they cover is in use. It is
 implemented flat in ASAP7 at 900 MHz, with 12 SRAM macros.
 
-The design is not signed off. Its latest layout, run r25, is the RTL with
-two defects fixed (review items F1 and F2: CLEAN set over an enable at the
-completion edge, and an invalidation held up by a re-pointed context),
-rebuilt from an empty build folder with the outline frozen at RTL freeze,
-clock gate copies sized by the spread of their registers, and repeaters on
-the long branches of the `clk_core` tree put in by the ECO. It closes the
-three misses of the run before it: the die is 50,326 um2, the worst clock
-pin slew at TT is 41.9 ps, and the `clk_core` insertion delay at SS is
-337.0 ps (own check). Sign-off ends SIGNOFF FAIL on four others:
-hold at FF is 17.8 ps short on six inputs, port skew at SS is 64.3 ps
-against 55.6 ps, 48 scan enable pins read up to 372.7 ps of slew against
-320 ps, and the written netlist has a loop through the `scan_out[2]`
-repeaters. The flow at f1ec3ee puts the clock repeaters in ahead of every
-repair and leaves each scan-out port on its own net; it has been run to
-global routing only (run r26). Port skew and the scan enable slew have no
-fix yet.
+The design is not signed off. Its layout, run r27, is the RTL with two defects fixed
+(review items F1 and F2: CLEAN set over an enable at the completion edge,
+and an invalidation held up by a re-pointed context), built by
+`make signoff SIGNOFF_FLAGS=--record` from an empty build folder with the
+outline frozen at RTL freeze: die 183.168 x 274.752 um (50,326 um2). The
+clock tree has repeaters on its long branches and pad buffers that balance
+the port registers' tree, the ECO repairs slew with room for its own route,
+and a last stage repairs hold on the routed database with buffer chains in
+place of decaps and fillers, routing only the nets that it changes.
+Sign-off of that database (r27a) passes 27 checks, among them port skew
+(51.2 ps at SS against 55.6 ps), signal slew (282.9 ps against 320 ps),
+clock pin slew (43.2 ps at TT against 60 ps), structure, equivalence, DRC,
+LVS and IR drop, and fails on hold alone: -12.8 ps at FF on 72 of 40,654
+endpoints and -6.8 ps at TT on 9, all on DMA port inputs into port
+registers. The hold stage on the routed database (`make eco_hold`) was
+added for those endpoints after r27a; its first route of only the nets that
+it changed stopped at 18 violations, and its second form (b3fda88), which
+also routes the nets of the cells beside each new buffer, is run as r27b.
 
-<img src="runs/r25/routed.png" alt="Routed layout, run r25" width="300">
+<img src="runs/r27/routed.png" alt="Routed layout, run r27" width="300">
 
-The picture is the routed block of run r25. The west band holds the four
+The picture is the routed block of run r27. The west band holds the four
 port slices with their descriptor macros, the two rows of bank macros face
 their bank channels, and the central channel runs west to east between the
 rows.
 
 ## Targets and measured results
 
-Figures are sign-off's, from run r25: `make signoff SIGNOFF_FLAGS=--record`
-from an empty build folder, whose ECO stages and sign-off ran at 08061e1
-(the stages before them have the same inputs at d9a2bfc, where the run
-began), with extracted parasitics, unless the row names the project's own
-check.
+Figures are sign-off's, from run r27a: `make signoff SIGNOFF_FLAGS=--record`
+from an empty build folder, begun at ae76cc4, whose ECO stages, final
+database and sign-off ran at 40ec487 (each stage before them has the same
+inputs at both commits), with extracted parasitics, unless the row names the
+project's own check. The own checks of r27a were run by hand on its final
+database, as `make signoff` runs them, before the hold stage replaced it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| translation hit latency | 8 cycles at most | 7 cycles | r25, 08061e1 (bench) |
-| throughput, four ports on distinct banks | 4,000 per 1,000 cycles | 4,000 | r25, 08061e1 (bench) |
-| sustained throughput, uniform traffic, 2% misses, 100-cycle fills | 2,500 per 1,000 cycles at least | 2,920 | r25, 08061e1 (bench) |
-| PASID-wide sweep, invalidation to completion | 264 cycles at most | 263 | r25, 08061e1 (bench) |
-| mutants caught, all / control | 85% / 70% | 96.7% / 95% (29 of 30, 19 of 20), from design.json's own runs | r25, 08061e1 |
-| RTL line and branch coverage over all runs | 90% each | 100% / 100% (one written exclusion) | r25, 08061e1 |
-| size | about 100,000 cells (planned 50,000, corrected, see the specification) | 99,431 cells at synthesis; 118,192 routed, plus 176,574 decaps and fillers | r25, 08061e1 |
-| die area, outline at RTL freeze | 50,326 um2 at most | die 183.168 x 274.752 um (50,326 um2), core 48,337 um2 | r25, 08061e1 |
-| SLVT share | 25% of cells at most | 10.3% of 118,192 cells routed (own check) | r25, 08061e1 |
-| setup WNS, func, SS / TT / FF | 0 or better | +6.4 / +169.0 / +191.6 ps, TNS 0 | r25, 08061e1 |
-| setup WNS, shift, SS / TT / FF | 0 or better | +770.5 / +881.3 / +943.1 ps | r25, 08061e1 |
-| hold WNS, both modes, SS / TT / FF | 0 or better | **missed**: +19.8 / +1.1 / -17.8 ps; at FF 6 of 40,654 endpoints miss, TNS -44.6 ps | r25, 08061e1 |
-| signal slew | 320 ps at most | **missed**: 48 pins over at SS, 21 at TT and at FF, all scan enable pins of one net; worst 372.7 ps at SS, 371.2 ps at TT, 381.1 ps at FF | r25, 08061e1 |
-| global route overflow | 0 | 0 | r25, d9a2bfc |
-| router violations, open nets, DRC, LVS | 0, 0, pass, pass | 0, 0 of 112,137, pass, pass | r25, 08061e1 |
-| stage peak memory, 8 threads | every stage within 36 GiB | highest 27.17 GiB (the first route: 6,368 s, 26,270 MB; the ECO's route of every net: 5,695 s, 27,818 MB; MB as GNU time counts them, in KiB / 1024) | r25, 08061e1 |
-| clk_core insertion delay, SS / FF, BUFx2 driver | 350 ps at most | 337.0 ps at SS (latest `invalidation.in_pages[1]`), 243.8 ps at FF (own check) | r25, 08061e1 |
-| hold into the macros' inputs at FF, setup from their outputs at SS (what the macro clock lead serves) | 0 or better | +42.1 ps / +59.9 ps (own check); the lead itself is 32.3 ps at FF (planned 45 ps) and 53.7 ps at SS (own check) | r25, 08061e1 |
-| clk_core port skew, SS / TT / FF | 55.6 ps at most | **missed**: 64.3 ps at SS (2 of 847 port registers), 51.7 / 45.4 ps at TT / FF | r25, 08061e1 |
-| clock pin slew, TT | 60 ps at most | 41.9 ps, 0 of 18,004 clock pins over | r25, 08061e1 |
-| static IR drop at the power-virus load, VDD / VSS | 2.4% at most | 1.15% / 1.22% | r25, 08061e1 |
-| static IR drop at 1.25 times power-virus load | 3% at most | 1.43% / 1.52% (own check) | r25, 08061e1 |
+| translation hit latency | 8 cycles at most | 7 cycles | r27a, 40ec487 (bench) |
+| throughput, four ports on distinct banks | 4,000 per 1,000 cycles | 4,000 | r27a, 40ec487 (bench) |
+| sustained throughput, uniform traffic, 2% misses, 100-cycle fills | 2,500 per 1,000 cycles at least | 2,920 | r27a, 40ec487 (bench) |
+| PASID-wide sweep, invalidation to completion | 264 cycles at most | 263 | r27a, 40ec487 (bench) |
+| mutants caught, all / control | 85% / 70% | 96.7% / 95% (29 of 30, 19 of 20), from design.json's own runs | r27a, 40ec487 |
+| RTL line and branch coverage over all runs | 90% each | 100% / 100% (one written exclusion) | r27a, 40ec487 |
+| size | about 100,000 cells (planned 50,000, corrected, see the specification) | 99,431 cells at synthesis; 119,699 routed, plus 192,610 decaps and fillers | r27a, 40ec487 |
+| die area, outline at RTL freeze | 50,326 um2 at most | die 183.168 x 274.752 um (50,326 um2), core 48,337 um2 | r27a, 40ec487 |
+| SLVT share | 25% of cells at most | 10.5% of 119,699 cells routed (own check) | r27a, 40ec487 |
+| setup WNS, func, SS / TT / FF | 0 or better | +5.9 / +168.4 / +191.2 ps, TNS 0 | r27a, 40ec487 |
+| setup WNS, shift, SS / TT / FF | 0 or better | +771.6 / +882.0 / +943.6 ps | r27a, 40ec487 |
+| hold WNS, both modes, SS / TT / FF | 0 or better | **missed**: +4.5 / -6.8 / -12.8 ps, the same in both modes; at FF 72 of 40,654 endpoints miss (-297.1 ps in all), at TT 9 (-21.2 ps) | r27a, 40ec487 |
+| signal slew | 320 ps at most | 282.9 ps at SS, 280.0 ps at TT, 286.6 ps at FF, 0 pins over | r27a, 40ec487 |
+| global route overflow | 0 | 0 | r27, ae76cc4 |
+| router violations, open nets, DRC, LVS | 0, 0, pass, pass | 0, 0 of 113,644, pass, pass | r27a, 40ec487 |
+| stage peak memory, router at 14 threads | every stage within 36 GiB | highest 30.18 GiB (the ECO's route of every net: 3,575 s, 30,901 MB; the first route: 3,446 s, 29,802 MB; MB as GNU time counts them, in KiB / 1024) | r27a, 40ec487 |
+| clk_core insertion delay, SS / FF, BUFx2 driver | 350 ps at most | 337.9 ps at SS (latest `invalidation.in_pages[1]`), 244.4 ps at FF (own check) | r27a, 40ec487 |
+| hold into the macros' inputs at FF, setup from their outputs at SS (what the macro clock lead serves) | 0 or better | +36.1 ps / +40.2 ps (own check); the lead itself is 29.5 ps at FF (planned 45 ps) and 51.6 ps at SS (own check) | r27a, 40ec487 |
+| clk_core port skew, SS / TT / FF | 55.6 ps at most | 51.2 / 45.8 / 43.4 ps, 0 of 847 port registers over | r27a, 40ec487 |
+| clock pin slew, TT | 60 ps at most | 43.2 ps, 0 of 18,004 clock pins over | r27a, 40ec487 |
+| static IR drop at the power-virus load, VDD / VSS | 2.4% at most | 1.15% / 1.22% | r27a, 40ec487 |
+| static IR drop at 1.25 times power-virus load | 3% at most | 1.43% / 1.52% (own check) | r27a, 40ec487 |
 | power grid | (design) | M5 0.12 um straps in pairs at 2.7 um pitch, M6 0.288 um at 5.4 um, M7 0.544 um at 5.4 um, M8 and M9 2.0 um at 6.25 um under the bumps | r10, 492e5c9 (unchanged since) |
-| power at TT, virus window / whole virus run / sustained workload | reported | 140.22 / 118.49 / 111.59 mW, of which macros 78.6 mW in the virus window (the specification's 38.0 mW plus their own Liberty power) | r25, 08061e1 |
-| scan chains | 16 in clk_core, 1 in hclk | 16 of 1,117 to 1,122 flops and 1 of 70; shift simulation passes on the final netlist (own check) | r25, 08061e1 |
+| power at TT, virus window / whole virus run / sustained workload | reported | 140.26 mW in the virus window, of which macros 78.6 mW (the specification's 38.0 mW plus their own Liberty power); the whole virus run and the sustained workload were not measured on r27a | r27a, 40ec487 |
+| scan chains | 16 in clk_core, 1 in hclk | 16 of 1,117 to 1,122 flops and 1 of 70; shift simulation passes on the final netlist (own check) | r27a, 40ec487 |
 
 ## What is closed and what is open
 
@@ -80,43 +83,50 @@ bench goals met. Mutants are above their bars and line and branch coverage
 is full, both from design.json's own runs and both in CI. The flow runs
 from synthesis through scan stitching, clock tree, repair and routing, the
 ECO on the routed database (repair on the extracted wires, a whole route,
-then threshold-voltage swaps for setup and hold that keep every wire) to
-the final database, GDS and the hand-off views, which `make views` reads
-back; on r25 that read-back stopped at the timing views, on the
-`scan_out[2]` loop. Every stage of r25 stayed under 36 GiB. The design is flat, so flat
-timing across a hierarchy does not apply.
+then threshold-voltage swaps for setup and hold that keep every wire), the
+hold stage, to the final database, GDS and the hand-off views, which
+`make views` reads back. The design is flat, so flat timing across a
+hierarchy does not apply.
 
-Open, with rows in `signoff/pending` (all from run r25):
-- Hold at FF, -17.8 ps on the scan input of `invalidation.in_pages[2]`
-  (six endpoints, TNS -44.6 ps). The ECO put its clock repeaters in after
-  its repair, so only the threshold-voltage swaps repaired hold after them.
-  From f1ec3ee the repeaters go in at the clock tree stage, ahead of every
-  repair; run r26 shows hold +2.3 ps and setup +16.5 ps at global routing.
-- Port skew at SS, 64.3 ps against 55.6 ps (2 of 847 port registers). The
-  port registers' tree of this placement has an early branch at the
-  response ports and long late ones; no fix yet.
-- Scan enable slew, 372.7 ps against 320 ps at 48 pins at SS, on one net
-  that read 200.8 ps on the first route with the same wire capacitance. The
-  ECO repairs slew before its route of every net and not after it; no fix
-  yet.
-- A loop through the three `scan_out[2]` repeaters in the written netlist
-  (structure, equivalence and RTL checks): the ECO moved the port onto a new
-  net, and the old one, named after the port, stayed on the port buffer.
-  From f1ec3ee the port keeps its own net; checked on r25's first route,
-  not yet routed.
-- `signoff run --release` has not been run on r25, since sign-off fails.
+Closed on run r27a, against run r25: port skew at SS (51.2 ps, from
+64.3 ps), the scan enable slew (282.9 ps worst, from 372.7 ps), the loop
+through the `scan_out[2]` repeaters (structure, equivalence and RTL checks
+pass), with the die at the frozen outline (50,326 um2), clock pin slew at
+TT (43.2 ps) and the insertion delay at SS (337.9 ps, own check) still met.
+
+Open, with a row in `signoff/pending`:
+- Hold at FF and TT on r27a: -12.8 ps at FF (72 endpoints) and -6.8 ps at
+  TT (9), all on DMA port inputs into port registers, the worst
+  `dma3_ret_slot[6]` into `response[3].tracker.retire_slot_q[6]` behind a
+  pad that the ECO added ahead of its leaf. The ECO repairs hold on the
+  first route's wires in the functional mode; its route of every net then
+  moved the clock arrivals, and the added pads' nets came out slower than
+  repaired. The hold stage (`make eco_hold`, b3fda88) puts buffer chains
+  at the 167 endpoints under 5 ps in either mode at SS or FF (233 buffers
+  on r27a's database) and routes only the changed nets and those of the
+  cells beside the new buffers; its route on r27a's database had reached
+  2 router violations when this was written, and no database with it has
+  been signed off.
+- `signoff run --release` has not been run on r27, since sign-off fails.
 
 What is thin or was found on the way:
-- Setup at SS passes by 6.4 ps, and hold at TT by 1.1 ps on the same scan
-  input that misses at FF.
-- The insertion delay was estimated before each route by routing the
-  database globally as the ECO does (`CHECK_GLOBAL_ROUTE=1` in
-  `scripts/check_insertion.tcl`): 357.0 ps on r23's ECO placement against
-  356.2 ps routed, and 331.7 ps on r25's against 337.0 ps routed.
-- The macro clock lead at FF is 32.3 ps against the planned 45 ps;
-  it is a means, and the hold into the macros' inputs at FF and the setup
-  from their outputs at SS pass (own check).
-- The detailed router's own check and sign-off's decks agree on r25 (no
+- Setup at SS passes by 5.9 ps and port skew at SS by 4.4 ps (the latest
+  port register, `invalidation.in_pages[1]`, sits on the long branch to
+  `invalidation.in_gate`, which no pad serves).
+- The clock tree stage's pads come from a placement estimate whose spread
+  is about 1.5 times the routed one; the ECO's extraction session corrects
+  them from a global route made as the ECO routes (6 pads off and 3 on in
+  r27). The same estimate predicts the insertion delay
+  (`CHECK_GLOBAL_ROUTE=1` in `scripts/check_insertion.tcl`): 333.8 ps on
+  r27's ECO placement against 337.9 ps routed, 331.7 ps on r25's against
+  337.0 ps.
+- The ECO's repair of slew to 45% under the limit buffered 1,108 nets
+  (1,941 buffers, 1.1% more cell area); on r25's two routes one net's slew
+  rose 1.77 times from the first route to the ECO's.
+- The macro clock lead at FF is 29.5 ps against the planned 45 ps;
+  it is a means, and the hold into the macros' inputs at FF (+36.1 ps) and
+  the setup from their outputs at SS (+40.2 ps) pass (own check).
+- The detailed router's own check and sign-off's decks agree on r27a (no
   marker), but the drc deck runs on a sample of the die's windows, so a
   marker outside the sample would go unseen. `eco_drc` routes a net again
   only from a listed marker.
@@ -139,11 +149,12 @@ build or CI.
 |---|---|
 | `make ci` | the test command: the bench, coverage and mutants through `signoff run --only`, the flow to global placement with its own checks and the bad inputs that must fail them, and the early sign-off on the placed database |
 | `make place` | synthesis, floorplan, power grid, taps, scan replacement, global and detailed placement |
-| `make route` | clock tree (with repeaters on its long branches), scan stitching after the tree, repair at SS and FF, global and detailed routing, then `make eco_place`, `make eco`, `make eco_vt`, `make eco_drc` and `make eco_report` |
-| `make eco_place` | repeaters on the long scan-out port nets, slew, setup and hold repair on the extracted routed database (extracted in a session of its own) |
+| `make route` | clock tree (with repeaters on its long branches and pad buffers ahead of the port registers' early leaves, from a placement estimate), scan stitching after the tree, repair at SS and FF, global and detailed routing, then `make eco_place`, `make eco`, `make eco_vt`, `make eco_drc`, `make eco_hold` and `make eco_report` |
+| `make eco_place` | the extraction of the routed database, in a session of its own that also routes it globally as the ECO will and lists the port tree's pads to take off or add; then those edits, repeaters on the long scan-out port nets, and slew (to 45% under the limit), setup and hold repair on the extracted wires |
 | `make eco` | a detailed route of every net from a whole global route of the repaired database, with the clock tree's inner nets on M6 and M7 |
 | `make eco_vt` | threshold-voltage swaps, with the same outline and pins, for the setup misses left after `make eco` (chosen by the resizer in one session, applied to the database in another) and for hold misses at FF; fails if a wire is lost |
 | `make eco_drc` | the nets at the markers listed in `flow/eco_drc_markers.txt` routed again, each with its spot blocked on the marker's layer and every other wire kept; with no marker listed (as now) the database passes on unchanged |
+| `make eco_hold` | hold repair on the routed database: each endpoint under 5 ps of hold in either mode at SS or FF (one corner and one mode a session, as sign-off reads them) gets a chain of buffers in place of decaps and fillers near it, as long as setup at SS keeps 15 ps, and only those nets are routed again |
 | `make eco_report` | setup and hold of the finished route, one corner and one mode per session, as sign-off reads them |
 | `make ir-estimate IR_POWER=...` | static IR drop of the power grid on the placed database, loaded with the instance power of an earlier sign-off run, to judge a grid before routing |
 | `make gds` | the final database with fillers, its DEF and netlists, and the GDS |
@@ -158,9 +169,9 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs Debian's
 `rumur` package.
 
 Every stage runs under GNU time, which keeps its time and peak memory in its
-build folder. The detailed router runs at 8 threads in windows of 14 routing
+build folder. The detailed router runs at 14 threads in windows of 14 routing
 cells (`flow/router.tcl`, through the router's step mode), which held both
-whole-die routes of run r25 to 27.2 GiB where the router's own 7-cell windows
+whole-die routes of run r27 to 30.2 GiB where the router's own 7-cell windows
 took 48 GB (runs r14 and r21). Build products go to `build/`, which is never
 committed.
 
@@ -172,5 +183,5 @@ committed.
 - `doc/design_review.rst`: review findings with their fixes and covering tests
 - `doc/integration.rst`: notes for chip integration
 - `runs/`: the table of runs and a record of each run that decided something;
-  `runs/r25_clock_repeaters.rst` is the latest whole run, and
+  `runs/r27_port_tree.rst` is the latest whole run, and
   `runs/r20_signoff_pass.rst` the last that ended SIGNOFF PASS
