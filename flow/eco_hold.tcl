@@ -208,6 +208,21 @@ proc place_buffer {name x y} {
     return $inst
 }
 
+# Signal nets with two or more pins and no wire, counted before any change
+# The new chains' nets have no wires until the route, so the count after the route must equal this one.
+proc unrouted_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+set unrouted_before [llength [unrouted_nets $block]]
+
 # A chain of buffers in front of each missing endpoint
 # The count covers the worse of the two corners with the buffer's low delay, and is held so that the chain's high
 # delay at SS leaves setup_floor_ps of setup; an endpoint held short is reported and left for sign-off to judge.
@@ -264,18 +279,6 @@ check_placement -verbose
 puts "eco_hold: $buffers buffers, $filler_count one-site fillers, $short endpoints held short"
 
 # Route the endpoints' nets and the new nets again, with every other wire kept
-proc unrouted_nets {block} {
-    set nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-        if {[$net getWire] eq "NULL"} {
-            lappend nets [$net getName]
-        }
-    }
-    return $nets
-}
-set unrouted_before [llength [unrouted_nets $block]]
 
 # The nets of the cells beside each new buffer in its row are routed again too
 # A buffer in a filler's place can block the pin access of the cells beside it, and a net that keeps its wires
@@ -358,7 +361,7 @@ if {$violations} {
 }
 set unrouted_after [unrouted_nets $block]
 if {[llength $unrouted_after] != $unrouted_before} {
-    error "eco_hold: [llength $unrouted_after] signal nets without wires after the route, $unrouted_before before it"
+    error "eco_hold: [llength $unrouted_after] signal nets without wires after the route, $unrouted_before before the chains"
 }
 if {$violations} {
     error "eco_hold: the router left $violations violations"
