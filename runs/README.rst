@@ -296,13 +296,14 @@ routed database.
      - not run
      - 48,337
    * - r27
-     - ae76cc4 (stages to the first route), 40ec487 (ECO stages), 45cf784 and
-       b3fda88 (the hold stage)
+     - ae76cc4 (stages to the first route), 40ec487 (ECO stages, sign-off
+       r27a), b3fda88 (the hold stage, r27b)
      - make signoff from an empty build folder: port tree pads at the clock
        tree stage, trimmed from an estimate of the ECO's route, slew repaired
        to 45% under the limit, the router at 14 threads. r27a: SIGNOFF FAIL on
        hold alone (FF -12.8 ps, TT -6.8 ps); r27b, the hold stage on the
-       routed database, not finished (its route stood at 2 violations)
+       routed database: its route reached 0 violations, and the stage
+       stopped on a wrong count of unrouted nets (fixed at a3336ff)
      - 99,431
      - +5.9 / +771.6 (r27a)
      - 0

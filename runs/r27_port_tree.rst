@@ -11,9 +11,10 @@ ECO stages' inputs (``flow/eco.tcl``, ``flow/eco_extract.tcl``,
 route. The ECO stages began after 40ec487, and every stage before them has
 the same inputs at ae76cc4 and 40ec487. Sign-off at 40ec487 (r27a below)
 failed on hold alone; 5fe2954 then added the stage ``eco_hold`` after
-``eco_drc``, and the same ``make signoff SIGNOFF_FLAGS=--record`` in the same
-build folder ran that stage and everything after it (r27b). Every stage up to
-``eco_drc`` has the same inputs at 40ec487 and 5fe2954.
+``eco_drc``, and ``make signoff SIGNOFF_FLAGS=--record`` in the same build
+folder ran that stage (r27b, in its form of b3fda88, after two stops of the
+stage that 45cf784 and b3fda88 mended). Every stage up to ``eco_drc`` has the
+same inputs at 40ec487 and at each of those commits.
 
 .. image:: r27/routed.png
    :width: 300
@@ -114,10 +115,15 @@ stage was stopped there: a buffer in a filler's place can block the pin
 access of the cells beside it, whose nets the router could not move. At
 b3fda88 the nets of the 412 cells beside the new buffers are routed again
 too (1,403 nets), as ``flow/eco.tcl`` does for its own changes, and a second
-route takes off the nets at any violation left. That run (r27b) went from
-2,370 violations to 116 in two passes and to 2 by its fifth, where it stood
-through its 18th pass when this record was written; it has not been signed
-off.
+route takes off the nets at any violation left. In run r27b that route went
+from 2,370 violations to 116, 96, 4 and 2 in its first passes, stood at 2
+from its sixth pass to its 22nd, and reached 0 at its 23rd, so the second
+route was not needed (2,477 s for the stage, peak 29,715 MB). The stage then
+stopped on its own check of signal nets without wires: it had counted them
+after the new chains' nets existed (233) and found 0 after the route. From
+a3336ff the count is taken before the chains (0 on r27a's database; 233
+after the chains with no route, where the check fails as it must). The
+stage has not run again, and no database with it has been signed off.
 
 Stages
 ------

@@ -23,9 +23,11 @@ clock pin slew (43.2 ps at TT against 60 ps), structure, equivalence, DRC,
 LVS and IR drop, and fails on hold alone: -12.8 ps at FF on 72 of 40,654
 endpoints and -6.8 ps at TT on 9, all on DMA port inputs into port
 registers. The hold stage on the routed database (`make eco_hold`) was
-added for those endpoints after r27a; its first route of only the nets that
-it changed stopped at 18 violations, and its second form (b3fda88), which
-also routes the nets of the cells beside each new buffer, is run as r27b.
+added for those endpoints after r27a. In run r27b its route of the changed
+nets and of the nets of the cells beside its 233 new buffers reached 0
+router violations, and the stage then stopped on a wrong count of its own
+(the nets without wires, counted after the new chains' nets existed),
+fixed at a3336ff; no database with the hold stage has been signed off.
 
 <img src="runs/r27/routed.png" alt="Routed layout, run r27" width="300">
 
@@ -101,12 +103,15 @@ Open, with a row in `signoff/pending`:
   pad that the ECO added ahead of its leaf. The ECO repairs hold on the
   first route's wires in the functional mode; its route of every net then
   moved the clock arrivals, and the added pads' nets came out slower than
-  repaired. The hold stage (`make eco_hold`, b3fda88) puts buffer chains
+  repaired. The hold stage (`make eco_hold`, a3336ff) puts buffer chains
   at the 167 endpoints under 5 ps in either mode at SS or FF (233 buffers
   on r27a's database) and routes only the changed nets and those of the
-  cells beside the new buffers; its route on r27a's database had reached
-  2 router violations when this was written, and no database with it has
-  been signed off.
+  cells beside the new buffers. In run r27b that route (1,403 nets) reached
+  0 router violations in 23 passes, and the stage then failed its own
+  check of nets without wires, which counted the new chains' nets before
+  the route as missing wires; a3336ff counts before the chains. The stage
+  has to run again, then sign-off; no database with it has been signed
+  off.
 - `signoff run --release` has not been run on r27, since sign-off fails.
 
 What is thin or was found on the way:
