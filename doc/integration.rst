@@ -11,18 +11,9 @@ in the chip.
 
 The outline was fixed at RTL freeze, with a die of 183.168 x 274.752 um
 around a core of 178.848 x 270.270 um. Pin positions, clock figures and the
-views described below come from the routed database of run r20, on which the
+views described below come from the routed database of run r27, on which the
 sign-off command ends SIGNOFF PASS and every check of the project's own
-passes. The margins that are thin are listed at the end. Run r20's RTL
-still has two defects that were fixed later (F1 and F2 in the review
-table). The layout of the fixed RTL, run r27a, is not signed off: it has
-the outline above, its pin groups span the same positions as in the tables
-below (read group by group from its final DEF), its port registers stay within 51.2 ps of their mean at SS
-(limit 55.6 ps), and every sign-off check passes except hold, which is
-12.8 ps short at FF on 72 DMA port inputs into port registers inside the
-block and 6.8 ps short at TT on 9. Its port clock arrival means are 263.1,
-210.9 and 184.6 ps at SS, TT and FF, and its ``clk_core`` insertion delay
-at SS is 337.9 ps (244.4 ps at FF).
+passes. The margins that are thin are listed at the end.
 
 Pins
 ----
@@ -63,7 +54,7 @@ document, and every bus runs from bit 0. The first west pin is
 their buses run straight across without crossing. The abstract LEF gives
 every pin's exact shape.
 
-.. list-table:: West edge, run r20
+.. list-table:: West edge, run r27
    :header-rows: 1
    :widths: 26 44 10 20
 
@@ -101,7 +92,7 @@ every pin's exact shape.
      - 149
      - 70.608 to 5.008
 
-.. list-table:: East, north and south edges, run r20
+.. list-table:: East, north and south edges, run r27
    :header-rows: 1
    :widths: 10 46 10 34
 
@@ -160,11 +151,11 @@ Clocks
    * - Clock
      - Functional
      - Scan shift
-     - Pin load in the timing models (SS, TT, FF), run r20
+     - Pin load in the timing models (SS, TT, FF), run r27
    * - ``clk_core``
      - 1.111 ns (900 MHz)
      - 10 ns
-     - 2.58, 2.77, 3.07 fF
+     - 2.62, 2.81, 3.11 fF
    * - ``hclk``
      - 2.0 ns (500 MHz)
      - 10 ns
@@ -177,13 +168,14 @@ only the root buffer of its tree, which stands beside the pin.
 
 ``clk_core`` comes from the root that also clocks the DMA engines and the
 host interface block. The port budgets below count from the mean clock
-arrival at the block's port registers, which is 269.6 ps at SS, 219.7 ps at
-TT and 194.7 ps at FF in run r20 with a ``BUFx2_ASAP7_75t_R`` driving the
+arrival at the block's port registers, which is 264.2 ps at SS, 212.1 ps at
+TT and 185.8 ps at FF in run r27 with a ``BUFx2_ASAP7_75t_R`` driving the
 pin. You therefore balance the neighbours' trees to that arrival. The port
-registers sit on a tree of their own and stay within 32.5 ps of their mean
-at every corner.
+registers sit on a tree of their own and stay within 51.0 ps of their mean
+at SS, 45.6 ps at TT and 43.2 ps at FF; the specification's limit is
+55.6 ps.
 
-.. list-table:: ``clk_core`` arrival at the block's registers, run r20
+.. list-table:: ``clk_core`` arrival at the block's registers, run r27
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -193,17 +185,17 @@ at every corner.
      - FF
    * - Own check, extracted, with OCV derates, ``BUFx2_ASAP7_75t_R``
        driving the pin
-     - 233.4 to 348.2 ps
+     - 219.2 to 338.9 ps
      - not measured
-     - 162.0 to 259.2 ps
+     - 148.6 to 245.5 ps
    * - Clock tree path in the Liberty models (rising edge), without derates
        or driver
-     - 137.5 to 317.3 ps
-     - 106.3 to 265.2 ps
-     - 90.2 to 240.1 ps
+     - 131.0 to 308.1 ps
+     - 101.4 to 253.8 ps
+     - 86.0 to 227.0 ps
 
-The specification limits the latest arrival to 350 ps at SS, and run r20
-meets it with 1.8 ps to spare. The tree's inner nets run on M6 and M7;
+The specification limits the latest arrival to 350 ps at SS, and run r27
+meets it with 11.1 ps to spare. The tree's inner nets run on M6 and M7;
 the leaf nets, which clock registers and macros, run on M2 to M5.
 
 Resets
@@ -387,7 +379,7 @@ test ``test_mode`` is 1, and both reset pins then act on the logic directly,
 without their synchronizers. During shift ``scan_en`` is 1, both clocks run
 at 10 ns and both resets are held high.
 
-.. list-table:: Scan chains, run r20
+.. list-table:: Scan chains, run r27
    :header-rows: 1
    :widths: 30 20 50
 
@@ -396,7 +388,7 @@ at 10 ns and both resets are held high.
      - Chains
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk_core``
-     - 16 chains of 1,117 to 1,120 flops, each beginning and ending on a
+     - 16 chains of 1,117 to 1,122 flops, each beginning and ending on a
        port register
    * - ``scan_in[16]``, ``scan_out[16]``
      - ``hclk``
@@ -473,8 +465,10 @@ Each SDC is the mode's constraints read over the extracted wires and
 written out whole by ``write_sdc``, so it needs no helper script. The port
 budgets are plain ``set_input_delay`` and ``set_output_delay`` commands with
 a ``-reference_pin`` on the register whose clock arrival is nearest the mean
-(in run r20, ``miss_table.compare[21].entry_group[21]$_DFF_P_/CLK`` for
-``clk_core`` and ``ahb_hrdata[7]$_SDFFCE_PN0P_/CLK`` for ``hclk``).
+(in run r27's functional SDC,
+``miss_table.compare[27].entry_group[21]$_DFF_P_/CLK`` for ``clk_core`` and
+``ahb_hrdata[18]$_DFFE_PP_/CLK`` for ``hclk``; the shift SDC takes
+``invalidation.up_q[8]$_DFF_P_/CLK`` for ``clk_core``).
 Those pins exist only in the netlist, so you read the SDC with the netlist.
 
 Each Liberty model is written in a session that holds only its own corner,
@@ -490,7 +484,7 @@ signed off at block level.
 
 The activity file holds the power-virus window of the testbench's virus
 test (``+test=virus``), from its ``virus_start_ns`` to its ``virus_end_ns``,
-which is 284.4 ns or 256 ``clk_core`` cycles in run r20. Verilator simulates
+which is 284.4 ns or 256 ``clk_core`` cycles in run r27. Verilator simulates
 the window on the final netlist without delays, so the file holds no
 glitches. You read it with the scope ``redgum_iotlb_tb/dut`` (in OpenSTA,
 ``read_saif -scope redgum_iotlb_tb/dut``). It gives every net of the netlist
@@ -503,19 +497,21 @@ a supply node, at 1.25 times the virus power. A row holds the square's centre
 and the drop in percent of 0.7 V (``drop_pct``). The maps are OpenROAD's own
 solution of the final grid, with every instance at 1.25 times its power at TT
 under the activity file and the supply fed at the bump pads. The macros count
-as described under Estimates. Run r20's maps read 2.34% on VDD and 2.44% on
+as described under Estimates. Run r27's maps read 2.31% on VDD and 2.47% on
 VSS, highest at the descriptor macros of ``response[1]`` and ``response[2]``.
-Sign-off puts its worst drop at the same macros, at 1.45% and 1.51% for the
+Sign-off puts its worst drop at the same macros, at 1.43% and 1.52% for the
 same load. The maps take M8 and M9 at M7's sheet resistance, because the kit
 gives no figure for them. That is the likely reason why they read about 1.6
-times sign-off's drop at every node: with M8 and M9 at a tenth of M7's sheet
-resistance, the worst drop on VDD reads 1.29%.
+times sign-off's worst drop: on run r20's database, with the same grid,
+M8 and M9 at a tenth of M7's sheet resistance brought the worst drop on VDD
+from 2.34% to 1.29%.
 
 For a flat timing run at chip level, you read ``redgum_iotlb.v`` with the
 corner's SPEF and the mode's SDC. Read back this way by ``make views``, the
-views of run r20 give a functional setup WNS of +5.2 ps at SS and a hold
-WNS of +1.3 ps at FF, the figures that sign-off gave for that run (+5.2 and
-+1.3 ps).
+views of run r27 give a functional setup WNS of +4.9 ps at SS and a hold
+WNS of +2.9 ps at FF, the figures that sign-off gave for that run (+4.9 and
++2.9 ps). At SS the read-back gives a hold WNS of +23.1 ps where sign-off
+gives +22.7 ps.
 
 Estimates
 ---------
@@ -531,8 +527,8 @@ rests on them is an estimate:
 * all power figures. The macros count at the specification's 4.0 mW for each
   ``fakeram_256x128`` and 1.5 mW for each ``fakeregfile_128x64``, accessed
   every cycle, 38.0 mW in all. Sign-off adds these to each macro's own
-  Liberty power, so the power-virus window of run r20 carries 78.6 mW of
-  macros within its 139.87 mW at TT,
+  Liberty power, so the power-virus window of run r27 carries 78.6 mW of
+  macros within its 140.35 mW at TT,
 * the IR drop, which follows from that power,
 * chip-level DRC and LVS over the macros, which see only their abstracts.
 
@@ -540,7 +536,7 @@ Thin margins
 ------------
 
 No item is open: every check of the sign-off command and of the project's
-own passes on run r20. These margins are thin, and a change on your side
+own passes on run r27. These margins are thin, and a change on your side
 that moves them is worth a look:
 
 .. list-table::
@@ -549,22 +545,23 @@ that moves them is worth a look:
 
    * - Figure
      - Limit
-     - Run r20
+     - Run r27
+   * - Hold WNS at FF
+     - 0
+     - +2.9 ps, from a DMA PASID input (minimum input delay 0 after the
+       mean port register arrival) into the directory's search register
+   * - Setup WNS at SS, functional mode, inside the block
+     - 0
+     - +4.9 ps
+   * - ``clk_core`` port skew at SS
+     - 55.6 ps
+     - 51.0 ps (latest port register ``invalidation.in_pages[1]``)
    * - ``clk_core`` insertion delay at SS with the ``BUFx2_ASAP7_75t_R``
        driver
      - 350 ps
-     - 348.2 ps (own check; 259.2 ps at FF)
-   * - Hold WNS at FF, inside the block
-     - 0
-     - +1.3 ps
-   * - Setup WNS at SS, functional mode, inside the block
-     - 0
-     - +5.2 ps
-   * - Clock pin slew at TT
-     - 60 ps
-     - 56.0 ps
+     - 338.9 ps (own check; 245.5 ps at FF)
 
-The macro clock lead at FF is 48.8 ps against the planned 45 ps. It is a
-means: the hold into the macros' inputs at FF passes by 42.3 ps and the
-setup from their outputs at SS by 87.4 ps (own check, run r20's extracted
+The macro clock lead at FF is 30.4 ps against the planned 45 ps. It is a
+means: the hold into the macros' inputs at FF passes by 37.1 ps and the
+setup from their outputs at SS by 40.1 ps (own check, run r27's extracted
 database).

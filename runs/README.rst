@@ -297,17 +297,20 @@ routed database.
      - 48,337
    * - r27
      - ae76cc4 (stages to the first route), 40ec487 (ECO stages, sign-off
-       r27a), b3fda88 (the hold stage, r27b)
+       r27a), b3fda88 (the hold stage, r27b), a3336ff (the hold stage,
+       r27c), 0f35989 (sign-off r27d; every stage up to date)
      - make signoff from an empty build folder: port tree pads at the clock
        tree stage, trimmed from an estimate of the ECO's route, slew repaired
        to 45% under the limit, the router at 14 threads. r27a: SIGNOFF FAIL on
        hold alone (FF -12.8 ps, TT -6.8 ps); r27b, the hold stage on the
        routed database: its route reached 0 violations, and the stage
-       stopped on a wrong count of unrouted nets (fixed at a3336ff)
+       stopped on a wrong count of unrouted nets (fixed at a3336ff); r27c:
+       the hold stage, 233 buffers, hold closed, sign-off failed only on the
+       stale pending rows; r27d: SIGNOFF PASS, every own check passes
      - 99,431
-     - +5.9 / +771.6 (r27a)
+     - +4.9 / +771.6 (r27d)
      - 0
-     - -12.8 (FF, r27a)
+     - +2.9 (FF, r27d)
      - 0
      - pass
      - 48,337

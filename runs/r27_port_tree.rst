@@ -16,13 +16,37 @@ folder ran that stage (r27b, in its form of b3fda88, after two stops of the
 stage that 45cf784 and b3fda88 mended). Every stage up to ``eco_drc`` has the
 same inputs at 40ec487 and at each of those commits.
 
+After r27b's stop, a3336ff mended the stage's count, and
+``make signoff SIGNOFF_FLAGS=--record`` in the same build folder at 900990b
+(stage inputs of a3336ff) ran ``eco_hold`` again on r27a's database, then
+``eco_report``, ``final``, ``gds``, sign-off (r27c), the views and the own
+checks. r27c's sign-off failed only because nothing failed under the two
+pending hold rows any more; 0f35989 removed them, and
+``make signoff SIGNOFF_FLAGS=--record`` at 0f35989 found every stage up to
+date (so a run from an empty build folder at 0f35989 has the same stage
+inputs throughout) and ran sign-off (r27d) and the own checks again on the
+same database.
+
 .. image:: r27/routed.png
    :width: 300
 
-Verdict of r27a: SIGNOFF FAIL, 27 checks passed, failed: slack (hold at FF
-and TT alone). Port skew, the scan enable slew and the netlist loop of run
-r25 are closed on this database, with the die at the frozen outline, the
-clock pin slew at TT and the insertion delay at SS (own check) still met.
+Verdict of r27d: SIGNOFF PASS, 28 checks passed, with every own check
+passing on the same routed database. The die is at the frozen outline, the
+clock pin slew at TT is 43.2 ps, the insertion delay at SS 338.9 ps (own
+check), port skew at SS 51.0 ps and hold at FF +2.9 ps.
+
+::
+
+    PASS  slack        39 of 39 items passed, 282 s
+    PASS  clocks       16 of 16 items passed, 1350 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS redgum_iotlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The whole list is in ``r27/signoff_r27d.txt``; its ``--record`` wrote
+``runs/signoff.csv``.
+
+Verdict of r27a (before the hold stage): SIGNOFF FAIL, 27 checks passed,
+failed: slack (hold at FF and TT alone).
 
 ::
 
@@ -32,9 +56,8 @@ clock pin slew at TT and the insertion delay at SS (own check) still met.
             (the same in shift mode)
     SIGNOFF FAIL redgum_iotlb (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The whole list is in ``r27/signoff_r27a.txt``. Its ``--record`` wrote
-``runs/signoff.csv``, and that write was not kept: the file still holds run
-r25's figures.
+That list is in ``r27/signoff_r27a.txt``. Its ``--record`` write of
+``runs/signoff.csv`` was not kept.
 
 Port skew
 ---------
@@ -122,8 +145,44 @@ route was not needed (2,477 s for the stage, peak 29,715 MB). The stage then
 stopped on its own check of signal nets without wires: it had counted them
 after the new chains' nets existed (233) and found 0 after the route. From
 a3336ff the count is taken before the chains (0 on r27a's database; 233
-after the chains with no route, where the check fails as it must). The
-stage has not run again, and no database with it has been signed off.
+after the chains with no route, where the check fails as it must).
+
+In r27c the stage ran again at a3336ff's inputs on the same database and
+found the same 167 endpoints; its route of the 1,403 nets went from 2,370
+violations to 116, 96, 4, 4 and 2, stood at 2 to its 17th pass and
+reached 0 at its 18th (3,165 s for the stage, peak 30,444 MB), and its count of nets
+without wires read the same after the route as before the chains. The
+flow's reading of the finished route (``eco_report``, one corner and one
+mode a session) and sign-off's then agree:
+
+.. list-table:: Hold and setup after the hold stage
+   :header-rows: 1
+
+   * - Reading
+     - Hold SS / FF (func)
+     - Hold SS / FF (shift)
+     - Setup SS (func)
+   * - ``eco_report``, r27c
+     - +22.7 / +2.9 ps
+     - +41.4 / +6.7 ps
+     - +4.9 ps
+   * - Sign-off, r27d
+     - +22.7 / +2.9 ps (TT +11.8 ps)
+     - +22.7 / +2.9 ps (TT +11.8 ps)
+     - +4.9 ps
+
+Sign-off reads the same hold in both modes. The flow's shift sessions read
+otherwise, since the flow takes the port budgets' reference register of
+each mode on its own (in the views' SDC, ``invalidation.up_q[8]`` in shift
+against ``miss_table.compare[27].entry_group[21]`` in the functional
+mode). The worst hold endpoints are
+now DMA PASID inputs into ``directory.search_pasid`` at FF
+(``dma2_req_pasid[10]``) and TT (``dma3_req_pasid[14]``), and
+``host_fill_data[17]`` into ``miss_table.fill_in_ppn[1]`` at SS, none of
+was among the stage's 167 endpoints (each read 5 ps or more before it).
+Setup at SS went from +5.9 to +4.9 ps on the same path as in r27a,
+``lookup[2].tlb_bank.access_context[5]`` into its tag macro's write data;
+which of the nets routed again moved it was not traced.
 
 Stages
 ------
@@ -173,12 +232,30 @@ Stages
    * - eco_vt
      - 255
      - 4,312
-   * - eco_report
-     - 291
-     - 1,986
+   * - eco_drc
+     - 9
+     - 1,035
+   * - eco_hold (r27c)
+     - 3,165
+     - 30,444
+   * - eco_report (r27c)
+     - 382
+     - 1,990
+   * - final (r27c)
+     - 22
+     - 1,018
+   * - gds (r27c)
+     - 25
+     - 1,019
    * - sign-off (r27a)
      - 1,618
      - 15,748
+   * - sign-off (r27c)
+     - 1,837
+     - 13,067
+   * - sign-off (r27d)
+     - 1,378
+     - 15,344
 
 Global routing ended with no overflow, at setup +20.14 ps and hold +3.79 ps
 estimated. The first route took six passes (22,518, 4,822, 4,404, 126, 2
@@ -198,44 +275,101 @@ Sign-off figures
    :header-rows: 1
 
    * - Item
+     - r27d
      - r27a
      - r25
    * - Die
      - 183.168 x 274.752 um (50,326 um2)
      - 183.168 x 274.752 um (50,326 um2)
+     - 183.168 x 274.752 um (50,326 um2)
    * - Setup WNS func SS / TT / FF
+     - +4.9 / +168.4 / +191.2 ps
      - +5.9 / +168.4 / +191.2 ps
      - +6.4 / +169.0 / +191.6 ps
    * - Setup WNS shift SS / TT / FF
      - +771.6 / +882.0 / +943.6 ps
+     - +771.6 / +882.0 / +943.6 ps
      - +770.5 / +881.3 / +943.1 ps
    * - Hold WNS SS / TT / FF
+     - +22.7 / +11.8 / +2.9 ps, TNS 0
      - +4.5 / -6.8 / -12.8 ps (FF: 72 endpoints, -297.1 ps in all)
      - +19.8 / +1.1 / -17.8 ps
    * - Signal slew, worst
+     - 283.0 ps at SS, none over 320 ps
      - 282.9 ps at SS, none over 320 ps
      - 372.7 ps at SS, 48 pins over 320 ps
    * - Clock pin slew at TT
      - 43.2 ps
+     - 43.2 ps
      - 41.9 ps
    * - Port skew SS / TT / FF
-     - 51.2 / 45.8 / 43.4 ps (limit 55.6 ps)
+     - 51.0 / 45.6 / 43.2 ps (limit 55.6 ps)
+     - 51.2 / 45.8 / 43.4 ps
      - 64.3 / 51.7 / 45.4 ps
    * - Port clock arrival mean SS / TT / FF
+     - 264.2 / 212.1 / 185.8 ps
      - 263.1 / 210.9 / 184.6 ps
      - 261.9 / 210.7 / 185.1 ps
    * - IR drop at the virus load, VDD / VSS
      - 1.15% / 1.22%
      - 1.15% / 1.22%
+     - 1.15% / 1.22%
    * - Power at TT, virus window
+     - 140.35 mW
      - 140.26 mW
      - 140.22 mW
    * - Router violations, open nets, DRC, LVS
+     - 0, 0 of 113,877, pass, pass
      - 0, 0 of 113,644, pass, pass
      - 0, 0 of 112,137, pass, pass
 
-Own checks and power
---------------------
+Own checks and power, r27d
+--------------------------
+
+``make signoff`` at 0f35989 ran these on r27's final database, after
+sign-off r27d (the views, built in r27c at the same stage inputs, were up
+to date), and exited 0. The excerpt, with the power lines, is
+``r27/own_checks_r27d.txt``:
+
+::
+
+    scan shift: chain lengths 1119 1120 1120 1120 1119 1122 1118 1122 1117 1120 1120 1120 1119 1120 1122 1118 70
+    scan shift: PASS, 17 chains
+    insertion: 18004 register clock pins, 16 clock pins on 12 macros
+    insertion: ss, registers up to 338.9 ps (latest invalidation.in_pages\[1\]$_DFF_P_/CLK), macros at most 183.8 ps
+    insertion: ss, macro lead over the registers feeding it at least 52.6 ps (lookup\[3\].tlb_bank.data_memory.macro)
+    insertion: ss, earliest clk_core register 219.2 ps (invalidation.entry_valid\[3\]$_SDFF_PN0_/CLK), 35.5 ps after the latest macro
+    insertion: ss, worst hold slack into the macros' inputs 110.1 ps, worst setup slack from their outputs 40.1 ps
+    insertion: PASS at ss
+    insertion: 18004 register clock pins, 16 clock pins on 12 macros
+    insertion: ff, registers up to 245.5 ps (latest invalidation.in_pages\[1\]$_DFF_P_/CLK), macros at most 130.2 ps
+    insertion: ff, macro lead over the registers feeding it at least 30.4 ps (lookup\[3\].tlb_bank.data_memory.macro)
+    insertion: ff, earliest clk_core register 148.6 ps (response\[1\].tracker.scan_count_q$_SDFF_PN0_/CLK), 18.4 ps after the latest macro
+    insertion: ff, worst hold slack into the macros' inputs 37.1 ps, worst setup slack from their outputs 357.2 ps
+    insertion: note, macro lead under the planned 45.0 ps at ff
+    insertion: PASS at ff
+    xcheck: 4004 samples of 14 control outputs, 0 unknown
+    xcheck: 4 responses and 1 completions, expected 4 and 1
+    xcheck: PASS
+    slvt: 119932 cells, RVT 89701, LVT 17641, SLVT 12590
+    slvt: PASS, SLVT share 10.5% against a limit of 25%
+    ir: VDD PASS, 8.0 mV at (39.2, 178.9) um at the measured load, 1.43% of 0.7 V at 1.25 times load (at most 3.0%)
+    ir: VSS PASS, 8.5 mV at (39.2, 96.0) um at the measured load, 1.52% of 0.7 V at 1.25 times load (at most 3.0%)
+    memory: 34 stages, highest peak 30.18 GiB in eco (limit 36 GiB)
+    memory: PASS
+
+Power at TT (sign-off's power check of the two workloads): whole virus run
+118.56 mW, sustained workload 111.71 mW, with 78.4 mW of macros in each.
+
+The views (r27c, ``make views``): 15 views read back; the timing read-back
+of the netlist, SDC and SPEF gives setup WNS +4.9 / +168.4 / +191.2 ps and
+hold WNS +23.1 / +11.8 / +2.9 ps at SS / TT / FF in the functional mode
+(sign-off: hold +22.7 ps at SS); OpenROAD's IR maps read 2.31% on VDD and
+2.47% on VSS at 1.25 times the virus load; slowest clock-to-output in the
+Liberty models 390.9 / 257.0 / 190.6 ps. Excerpt in ``r27/views_r27c.txt``.
+
+Own checks on r27a
+------------------
 
 The make was stopped after sign-off, once the hold stage had been written,
 so the own checks below were run by hand on r27a's final database as
