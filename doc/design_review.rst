@@ -375,8 +375,10 @@ listed with its fix and what covers it.
      - Serious
      - Release 1.1 is named on the commit whose own ``make signoff`` from an
        empty build folder ends SIGNOFF PASS.
-     - Not yet covered: run r22 (release 1.1) stopped before its sign-off,
-       and runs r23, r25 and r27a end SIGNOFF FAIL
+     - Covered for the layout, not for a named release: run r27's
+       ``make signoff`` from an empty build folder ends SIGNOFF PASS at
+       0f35989 (sign-off r27d), and ``--release`` on it at 2197fed; release
+       1.1 (run r22) was never signed off, and no later release is named
    * - H6
      - With SS and FF loaded in one session the flow read hold at FF
        -1.29 ps, where sign-off, one corner at a time, read +1.3 ps.

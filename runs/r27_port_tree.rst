@@ -43,7 +43,10 @@ check), port skew at SS 51.0 ps and hold at FF +2.9 ps.
     SIGNOFF PASS redgum_iotlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The whole list is in ``r27/signoff_r27d.txt``; its ``--record`` wrote
-``runs/signoff.csv``.
+``runs/signoff.csv``, committed at 2197fed. ``signoff run
+signoff/redgum_iotlb.toml --release --out build/signoff_release`` at
+2197fed on the same database then ended SIGNOFF PASS, 29 checks passed,
+the record 21 of 21 (``r27/release_r27.txt``, 1,544 s).
 
 Verdict of r27a (before the hold stage): SIGNOFF FAIL, 27 checks passed,
 failed: slack (hold at FF and TT alone).

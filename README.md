@@ -8,26 +8,21 @@ tracks every translation that a DMA engine still holds, and completes the
 host's invalidations in arrival order once nothing they cover is in use. It is
 implemented flat in ASAP7 at 900 MHz, with 12 SRAM macros.
 
-The design is not signed off. Its layout, run r27, is the RTL with two defects fixed
-(review items F1 and F2: CLEAN set over an enable at the completion edge,
-and an invalidation held up by a re-pointed context), built by
-`make signoff SIGNOFF_FLAGS=--record` from an empty build folder with the
-outline frozen at RTL freeze: die 183.168 x 274.752 um (50,326 um2). The
+The design is signed off on run r27: `make signoff SIGNOFF_FLAGS=--record`
+from an empty build folder, whose every stage has the inputs of 0f35989
+(the ECO stages were changed while the run went on; the last make found
+each stage up to date), with the outline frozen at RTL freeze (die
+183.168 x 274.752 um, 50,326 um2). On its routed database the sign-off
+command ends SIGNOFF PASS (28 checks passed, sign-off r27d at 0f35989) and
+every check of the project's own passes, the `clk_core` insertion delay
+among them (338.9 ps at SS against 350 ps). The RTL is the frozen RTL with
+two defects fixed (review items F1 and F2: CLEAN set over an enable at the
+completion edge, and an invalidation held up by a re-pointed context). The
 clock tree has repeaters on its long branches and pad buffers that balance
 the port registers' tree, the ECO repairs slew with room for its own route,
 and a last stage repairs hold on the routed database with buffer chains in
-place of decaps and fillers, routing only the nets that it changes.
-Sign-off of that database (r27a) passes 27 checks, among them port skew
-(51.2 ps at SS against 55.6 ps), signal slew (282.9 ps against 320 ps),
-clock pin slew (43.2 ps at TT against 60 ps), structure, equivalence, DRC,
-LVS and IR drop, and fails on hold alone: -12.8 ps at FF on 72 of 40,654
-endpoints and -6.8 ps at TT on 9, all on DMA port inputs into port
-registers. The hold stage on the routed database (`make eco_hold`) was
-added for those endpoints after r27a. In run r27b its route of the changed
-nets and of the nets of the cells beside its 233 new buffers reached 0
-router violations, and the stage then stopped on a wrong count of its own
-(the nets without wires, counted after the new chains' nets existed),
-fixed at a3336ff; no database with the hold stage has been signed off.
+place of decaps and fillers, routing again only the nets that it changes
+and those of the cells beside its buffers.
 
 <img src="runs/r27/routed.png" alt="Routed layout, run r27" width="300">
 
@@ -38,40 +33,39 @@ rows.
 
 ## Targets and measured results
 
-Figures are sign-off's, from run r27a: `make signoff SIGNOFF_FLAGS=--record`
-from an empty build folder, begun at ae76cc4, whose ECO stages, final
-database and sign-off ran at 40ec487 (each stage before them has the same
-inputs at both commits), with extracted parasitics, unless the row names the
-project's own check. The own checks of r27a were run by hand on its final
-database, as `make signoff` runs them, before the hold stage replaced it.
+Figures are sign-off's, with extracted parasitics, from sign-off r27d of run
+r27's final database at 0f35989, unless the row names the project's own
+check (run by the same `make signoff`) or the bench. Run r27 began at
+ae76cc4 in an empty build folder; each stage ran at the inputs that its
+stamp records, and `runs/r27_port_tree.rst` gives the commit of each.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| translation hit latency | 8 cycles at most | 7 cycles | r27a, 40ec487 (bench) |
-| throughput, four ports on distinct banks | 4,000 per 1,000 cycles | 4,000 | r27a, 40ec487 (bench) |
-| sustained throughput, uniform traffic, 2% misses, 100-cycle fills | 2,500 per 1,000 cycles at least | 2,920 | r27a, 40ec487 (bench) |
-| PASID-wide sweep, invalidation to completion | 264 cycles at most | 263 | r27a, 40ec487 (bench) |
-| mutants caught, all / control | 85% / 70% | 96.7% / 95% (29 of 30, 19 of 20), from design.json's own runs | r27a, 40ec487 |
-| RTL line and branch coverage over all runs | 90% each | 100% / 100% (one written exclusion) | r27a, 40ec487 |
-| size | about 100,000 cells (planned 50,000, corrected, see the specification) | 99,431 cells at synthesis; 119,699 routed, plus 192,610 decaps and fillers | r27a, 40ec487 |
-| die area, outline at RTL freeze | 50,326 um2 at most | die 183.168 x 274.752 um (50,326 um2), core 48,337 um2 | r27a, 40ec487 |
-| SLVT share | 25% of cells at most | 10.5% of 119,699 cells routed (own check) | r27a, 40ec487 |
-| setup WNS, func, SS / TT / FF | 0 or better | +5.9 / +168.4 / +191.2 ps, TNS 0 | r27a, 40ec487 |
-| setup WNS, shift, SS / TT / FF | 0 or better | +771.6 / +882.0 / +943.6 ps | r27a, 40ec487 |
-| hold WNS, both modes, SS / TT / FF | 0 or better | **missed**: +4.5 / -6.8 / -12.8 ps, the same in both modes; at FF 72 of 40,654 endpoints miss (-297.1 ps in all), at TT 9 (-21.2 ps) | r27a, 40ec487 |
-| signal slew | 320 ps at most | 282.9 ps at SS, 280.0 ps at TT, 286.6 ps at FF, 0 pins over | r27a, 40ec487 |
+| translation hit latency | 8 cycles at most | 7 cycles | r27d, 0f35989 (bench) |
+| throughput, four ports on distinct banks | 4,000 per 1,000 cycles | 4,000 | r27d, 0f35989 (bench) |
+| sustained throughput, uniform traffic, 2% misses, 100-cycle fills | 2,500 per 1,000 cycles at least | 2,920 | r27d, 0f35989 (bench) |
+| PASID-wide sweep, invalidation to completion | 264 cycles at most | 263 | r27d, 0f35989 (bench) |
+| mutants caught, all / control | 85% / 70% | 96.7% / 95% (29 of 30, 19 of 20), from design.json's own runs | r27d, 0f35989 |
+| RTL line and branch coverage over all runs | 90% each | 100% / 100% (one written exclusion) | r27d, 0f35989 |
+| size | about 100,000 cells (planned 50,000, corrected, see the specification) | 99,431 cells at synthesis; 119,932 routed, plus 194,206 decaps and fillers | r27d, 0f35989 |
+| die area, outline at RTL freeze | 50,326 um2 at most | die 183.168 x 274.752 um (50,326 um2), core 48,337 um2 | r27d, 0f35989 |
+| SLVT share | 25% of cells at most | 10.5% of 119,932 cells routed (own check) | r27d, 0f35989 |
+| setup WNS, func, SS / TT / FF | 0 or better | +4.9 / +168.4 / +191.2 ps, TNS 0 | r27d, 0f35989 |
+| setup WNS, shift, SS / TT / FF | 0 or better | +771.6 / +882.0 / +943.6 ps | r27d, 0f35989 |
+| hold WNS, both modes, SS / TT / FF | 0 or better | +22.7 / +11.8 / +2.9 ps, TNS 0 | r27d, 0f35989 |
+| signal slew | 320 ps at most | 283.0 ps at SS, 280.1 ps at TT, 286.7 ps at FF, 0 pins over | r27d, 0f35989 |
 | global route overflow | 0 | 0 | r27, ae76cc4 |
-| router violations, open nets, DRC, LVS | 0, 0, pass, pass | 0, 0 of 113,644, pass, pass | r27a, 40ec487 |
-| stage peak memory, router at 14 threads | every stage within 36 GiB | highest 30.18 GiB (the ECO's route of every net: 3,575 s, 30,901 MB; the first route: 3,446 s, 29,802 MB; MB as GNU time counts them, in KiB / 1024) | r27a, 40ec487 |
-| clk_core insertion delay, SS / FF, BUFx2 driver | 350 ps at most | 337.9 ps at SS (latest `invalidation.in_pages[1]`), 244.4 ps at FF (own check) | r27a, 40ec487 |
-| hold into the macros' inputs at FF, setup from their outputs at SS (what the macro clock lead serves) | 0 or better | +36.1 ps / +40.2 ps (own check); the lead itself is 29.5 ps at FF (planned 45 ps) and 51.6 ps at SS (own check) | r27a, 40ec487 |
-| clk_core port skew, SS / TT / FF | 55.6 ps at most | 51.2 / 45.8 / 43.4 ps, 0 of 847 port registers over | r27a, 40ec487 |
-| clock pin slew, TT | 60 ps at most | 43.2 ps, 0 of 18,004 clock pins over | r27a, 40ec487 |
-| static IR drop at the power-virus load, VDD / VSS | 2.4% at most | 1.15% / 1.22% | r27a, 40ec487 |
-| static IR drop at 1.25 times power-virus load | 3% at most | 1.43% / 1.52% (own check) | r27a, 40ec487 |
+| router violations, open nets, DRC, LVS | 0, 0, pass, pass | 0, 0 of 113,877, pass, pass | r27d, 0f35989 |
+| stage peak memory, router at 14 threads | every stage within 36 GiB | highest 30.18 GiB (the ECO's route of every net: 3,575 s, 30,901 MB; the first route: 3,446 s, 29,802 MB; the hold stage: 3,165 s, 30,444 MB; MB as GNU time counts them, in KiB / 1024) | r27, 0f35989 (own check) |
+| clk_core insertion delay, SS / FF, BUFx2 driver | 350 ps at most | 338.9 ps at SS (latest `invalidation.in_pages[1]`), 245.5 ps at FF (own check) | r27d, 0f35989 |
+| hold into the macros' inputs at FF, setup from their outputs at SS (what the macro clock lead serves) | 0 or better | +37.1 ps / +40.1 ps (own check); the lead itself is 30.4 ps at FF (planned 45 ps) and 52.6 ps at SS (own check) | r27d, 0f35989 |
+| clk_core port skew, SS / TT / FF | 55.6 ps at most | 51.0 / 45.6 / 43.2 ps, 0 of 847 port registers over | r27d, 0f35989 |
+| clock pin slew, TT | 60 ps at most | 43.2 ps, 0 of 18,004 clock pins over | r27d, 0f35989 |
+| static IR drop at the power-virus load, VDD / VSS | 2.4% at most | 1.15% / 1.22% | r27d, 0f35989 |
+| static IR drop at 1.25 times power-virus load | 3% at most | 1.43% / 1.52% (own check) | r27d, 0f35989 |
 | power grid | (design) | M5 0.12 um straps in pairs at 2.7 um pitch, M6 0.288 um at 5.4 um, M7 0.544 um at 5.4 um, M8 and M9 2.0 um at 6.25 um under the bumps | r10, 492e5c9 (unchanged since) |
-| power at TT, virus window / whole virus run / sustained workload | reported | 140.26 mW in the virus window, of which macros 78.6 mW (the specification's 38.0 mW plus their own Liberty power); the whole virus run and the sustained workload were not measured on r27a | r27a, 40ec487 |
-| scan chains | 16 in clk_core, 1 in hclk | 16 of 1,117 to 1,122 flops and 1 of 70; shift simulation passes on the final netlist (own check) | r27a, 40ec487 |
+| power at TT, virus window / whole virus run / sustained workload | reported | 140.35 / 118.56 / 111.71 mW, of which macros 78.6 / 78.4 / 78.4 mW (the specification's 38.0 mW plus their own Liberty power) | r27d, 0f35989 |
+| scan chains | 16 in clk_core, 1 in hclk | 16 of 1,117 to 1,122 flops and 1 of 70; shift simulation passes on the final netlist (own check) | r27d, 0f35989 |
 
 ## What is closed and what is open
 
@@ -87,66 +81,58 @@ from synthesis through scan stitching, clock tree, repair and routing, the
 ECO on the routed database (repair on the extracted wires, a whole route,
 then threshold-voltage swaps for setup and hold that keep every wire), the
 hold stage, to the final database, GDS and the hand-off views, which
-`make views` reads back. The design is flat, so flat timing across a
-hierarchy does not apply.
+`make views` reads back (15 views, run r27). The design is flat, so flat
+timing across a hierarchy does not apply.
 
-Closed on run r27a, against run r25: port skew at SS (51.2 ps, from
-64.3 ps), the scan enable slew (282.9 ps worst, from 372.7 ps), the loop
-through the `scan_out[2]` repeaters (structure, equivalence and RTL checks
-pass), with the die at the frozen outline (50,326 um2), clock pin slew at
-TT (43.2 ps) and the insertion delay at SS (337.9 ps, own check) still met.
+Closed: every target above, on one routed database. `signoff/pending` is
+gone: no check is open or waived. The sign-off command marks frozen,
+antenna, rebuilt, levels and faults not applicable to this block, and its
+drc check runs the deck on a sample of the die's windows (below).
 
-Open, with a row in `signoff/pending`:
-- Hold at FF and TT on r27a: -12.8 ps at FF (72 endpoints) and -6.8 ps at
-  TT (9), all on DMA port inputs into port registers, the worst
-  `dma3_ret_slot[6]` into `response[3].tracker.retire_slot_q[6]` behind a
-  pad that the ECO added ahead of its leaf. The ECO repairs hold on the
-  first route's wires in the functional mode; its route of every net then
-  moved the clock arrivals, and the added pads' nets came out slower than
-  repaired. The hold stage (`make eco_hold`, a3336ff) puts buffer chains
-  at the 167 endpoints under 5 ps in either mode at SS or FF (233 buffers
-  on r27a's database) and routes only the changed nets and those of the
-  cells beside the new buffers. In run r27b that route (1,403 nets) reached
-  0 router violations in 23 passes, and the stage then failed its own
-  check of nets without wires, which counted the new chains' nets before
-  the route as missing wires; a3336ff counts before the chains. The stage
-  has to run again, then sign-off; no database with it has been signed
-  off.
-- `signoff run --release` has not been run on r27, since sign-off fails.
+Open: nothing. `signoff run signoff/redgum_iotlb.toml --release` on the
+same database at 2197fed ends SIGNOFF PASS (29 checks passed, the record
+21 of 21 against `runs/signoff.csv`); no release has been named on it.
 
 What is thin or was found on the way:
-- Setup at SS passes by 5.9 ps and port skew at SS by 4.4 ps (the latest
-  port register, `invalidation.in_pages[1]`, sits on the long branch to
-  `invalidation.in_gate`, which no pad serves).
+- Hold at FF passes by 2.9 ps, setup at SS by 4.9 ps and port skew at SS
+  by 4.6 ps (the latest port register, `invalidation.in_pages[1]`, sits on
+  the long branch to `invalidation.in_gate`, which no pad serves).
+- The hold stage puts its buffers in place of decaps and fillers and routes
+  again every net of the cells beside them, a register's clock net
+  included. From sign-off r27a (before the stage) to r27d the insertion
+  delay at SS went from 337.9 to 338.9 ps and port skew at SS from 51.2 to
+  51.0 ps; setup at SS went from +5.9 to +4.9 ps.
 - The clock tree stage's pads come from a placement estimate whose spread
   is about 1.5 times the routed one; the ECO's extraction session corrects
   them from a global route made as the ECO routes (6 pads off and 3 on in
   r27). The same estimate predicts the insertion delay
   (`CHECK_GLOBAL_ROUTE=1` in `scripts/check_insertion.tcl`): 333.8 ps on
-  r27's ECO placement against 337.9 ps routed, 331.7 ps on r25's against
-  337.0 ps.
+  r27's ECO placement against 337.9 ps after the ECO's route.
 - The ECO's repair of slew to 45% under the limit buffered 1,108 nets
   (1,941 buffers, 1.1% more cell area); on r25's two routes one net's slew
   rose 1.77 times from the first route to the ECO's.
-- The macro clock lead at FF is 29.5 ps against the planned 45 ps;
-  it is a means, and the hold into the macros' inputs at FF (+36.1 ps) and
-  the setup from their outputs at SS (+40.2 ps) pass (own check).
-- The detailed router's own check and sign-off's decks agree on r27a (no
-  marker), but the drc deck runs on a sample of the die's windows, so a
-  marker outside the sample would go unseen. `eco_drc` routes a net again
-  only from a listed marker.
+- The macro clock lead at FF is 30.4 ps against the planned 45 ps;
+  it is a means, and the hold into the macros' inputs at FF (+37.1 ps) and
+  the setup from their outputs at SS (+40.1 ps) pass (own check).
+- OpenROAD's IR maps in the views read 2.31% / 2.47% at 1.25 times the
+  load, about 1.6 times sign-off's solution, because they take M8 and M9 at
+  M7's sheet resistance (the kit gives none).
+- The detailed router's own check and sign-off's decks agree on r27 (no
+  marker), but the drc deck runs on a sample of the die's windows (107 of
+  532), so a marker outside the sample would go unseen. `eco_drc` routes a
+  net again only from a listed marker.
 - Two mutants survive, 11 and 93. Neither changes anything that a legal
   input can show, as the specification argues under "Mutants that survive".
 - The new tests do not check that a re-pointed context's old invalidation
   sets no flag of the entry.
 
 Releases: release 1.0 is 860a358 (run r13) and release 1.1 is 56b3543
-(run r22); neither is signed off. Run r20 (feafa77) ended SIGNOFF PASS with
-every own check on a database put together stage by stage, with the RTL
-before the fixes F1 and F2. `tests/eco_drc/run.sh` checks the marker test of
-`make eco_drc` on run r19's database (74e707d), and the trial scripts in
-`runs/r21/` run on run r14's global route (76b043d); neither is part of the
-build or CI.
+(run r22); neither is signed off. Scripts that the current layout does not
+need stay in the tree, outside the build and CI: `tests/eco_drc/run.sh`
+checks the marker test of `make eco_drc` on run r19's database (74e707d),
+`runs/r19/clock_layers_trial.tcl` routes run r17's ECO placement globally
+with a trial clock layer range (74e707d), and the trial scripts in
+`runs/r21/` run on run r14's global route (76b043d).
 
 ## Building
 
@@ -188,5 +174,4 @@ committed.
 - `doc/design_review.rst`: review findings with their fixes and covering tests
 - `doc/integration.rst`: notes for chip integration
 - `runs/`: the table of runs and a record of each run that decided something;
-  `runs/r27_port_tree.rst` is the latest whole run, and
-  `runs/r20_signoff_pass.rst` the last that ended SIGNOFF PASS
+  `runs/r27_port_tree.rst` is the signed-off run
