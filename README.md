@@ -115,8 +115,8 @@ What is thin or was found on the way:
   it is a means, and the hold into the macros' inputs at FF (+37.1 ps) and
   the setup from their outputs at SS (+40.1 ps) pass (own check).
 - OpenROAD's IR maps in the views read 2.31% / 2.47% at 1.25 times the
-  load, about 1.6 times sign-off's solution, because they take M8 and M9 at
-  M7's sheet resistance (the kit gives none).
+  load, about 1.6 times sign-off's solution, most likely because they take
+  M8 and M9 at M7's sheet resistance (the kit gives none).
 - The detailed router's own check and sign-off's decks agree on r27 (no
   marker), but the drc deck runs on a sample of the die's windows (107 of
   532), so a marker outside the sample would go unseen. `eco_drc` routes a
