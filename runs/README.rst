@@ -359,7 +359,9 @@ not continued, so it is not signed off either.
 CI from an empty clone of 45cf784 (run r27's code with the hold stage)
 passed in 1,077 s, beside that stage's route.
 CI from an empty clone of af5fdf4 (the records of r27a and r27b) passed
-in 1,340 s.
+in 1,340 s. CI from an empty clone of 9ebb229 (the records of r27c and
+r27d; its code is that of the signed-off run) passed in 1,025 s, beside the
+last minutes of r27's --release run.
 
 CI from an empty clone of d493a4a passed in 838 s beside run r25's first
 stages, and from an empty clone of f1ec3ee (the clock repeaters at the
